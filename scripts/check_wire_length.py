@@ -99,6 +99,21 @@ def routed_length(design, masters, net_name, driver, loads, wires):
             graph[first][second] = min(step, graph[first].get(second, step))
             graph[second][first] = graph[first][second]
 
+    # A route may pass through the metal of a pin: the router can enter a
+    # pin at one end and leave it at the other (a scan flop's SE pin is 1 um
+    # of M2 with M1 at both ends). Points on the shapes of one terminal of
+    # the net are joined through it.
+    for terminal in [driver, *loads]:
+        boxes = pin_boxes(design, masters, *terminal)
+        inside = sorted(node for node in nodes
+                        if any(x1 - 0.05 <= node[0] <= x2 + 0.05 and y1 - 0.05 <= node[1] <= y2 + 0.05
+                               for x1, y1, x2, y2 in boxes))
+        if inside:
+            for first, second in zip(inside, inside[1:]):
+                step = abs(first[0] - second[0]) + abs(first[1] - second[1])
+                graph[first][second] = min(step, graph[first].get(second, step))
+                graph[second][first] = graph[first][second]
+
     def attach(terminal):
         boxes = pin_boxes(design, masters, *terminal)
         inside = [node for node in nodes
