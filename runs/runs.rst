@@ -146,3 +146,39 @@ cell area with taps and macros.
      - deck passed (stock rules only)
      - 59,652 um2
      - Second whole sign-off run
+   * - Third whole sign-off run, on build E
+     - sign-off, whole
+     - +13.1 ps
+     - 0
+     - +10.2 ps (func and shift)
+     - 0
+     - deck passed (stock rules only); SIGNOFF PASS
+     - 59,652 um2
+     - Third whole sign-off run
+   * - Third pass, build F: macro row 5.4 um north
+     - final
+     - +6.4 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 59,509 um2
+     - Third pass
+   * - Third pass, build G: repair at 60 um, four-hop clock trunk
+     - global route (stopped below -84.7 ps)
+     - -311.1 ps
+     - not recorded
+     - +8.0 ps
+     - 0
+     - not routed
+     - 58,121 um2 (tree)
+     - Third pass
+   * - Third pass, build H: 80 um at placement with the repeaters kept, 100 um on global routes
+     - final
+     - +5.9 ps
+     - 0
+     - +7.5 ps
+     - 0
+     - 0
+     - 60,033 um2
+     - Third pass

@@ -10,10 +10,10 @@ scripts. The run's console output, as far as it had come, is kept in the excerpt
 Verdict
 -------
 
-**No verdict yet.** The run was still going when this record was written, about 93 minutes after its
-start, and the session that started it had to end; a run ends with its session. Its verdict, and the
-checks that had not ended (listed below), are open. The first whole run took about three hours with
-``-j 6``.
+**No verdict.** The run was still going when this record was written, about 93 minutes after its
+start, and it ended with the session that had started it. The third whole run, on the same layout, took
+every check to its verdict, SIGNOFF PASS (record "Third whole sign-off run"). The outcomes below are this
+run's, as far as it had come.
 
 Checks
 ------
