@@ -16,45 +16,52 @@ the output on the south. It was drawn by `make layout-image` from that build's f
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (below). The flow runs from a clean checkout to GDS
-(`make signoff`), and CI runs it through detailed routing and the ECO. Two whole sign-off runs have been
-started, both modes at SS, TT and FF. The first, on the first pass's layout, ended SIGNOFF FAIL: clock slew at
-TT failed, with the scan shift hold and the port buffers open. The second, on the second pass's final layout
-(build E), had passed every check that had ended when this was written (lock, design, size, structure, bench, coverage, equiv, mutants, gatesim, placement, LVS, rtl, DRC and grid; antenna N/A), and had not reached
-its verdict: its timing, electrical, clock, crossing, power, IR drop and routing checks, among others, were still running when the session had to end. The block is one flat level, so flat timing is sign-off's own timing in those runs;
-there is no hierarchy to time across.
+The sign-off command signs the block off: the third whole sign-off run, on the final layout of the second
+pass (build E), ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record N/A), both modes at SS, TT and FF (run record "Third whole sign-off run"). One target of the
+specification that the command does not measure is **missed**: 235 routed nets run over 150 um between
+drivers (the project's wire length check, listed in `signoff/pending`). The RTL is frozen (below). The flow
+runs from a clean checkout to GDS (`make signoff`), and CI runs it through detailed routing and the ECO.
 
-Figures come from commit `757066b` and the runs named in each row (the table of runs, "Runs", in the runs
-folder). "Sign-off, second pass" is `signoff run signoff/upc.toml -D layout=upc6 -j 12 --record` on the
-final layout of the second pass (build E, made by `make UPC_BUILD=build/upc6 build/upc6/final.gds` at that
-commit), the configuration's `layout` variable naming the results folder under `build/`; "build E" rows
-name the project's own checks on the same layout (run record "Second pass").
+Earlier whole runs: the first, on the first pass's layout, ended SIGNOFF FAIL (clock slew at TT, with the
+scan shift hold and the port buffers open); the second, on build E, ended with its session before its
+verdict. The block is one flat level, so flat timing is sign-off's own timing in these runs; there is no
+hierarchy to time across.
+
+Figures come from commit `757066b` (the flow scripts that made build E) and the runs named in each row (the
+table of runs, "Runs", in the runs folder). "Sign-off, third run" is `signoff run signoff/upc.toml -D
+layout=upc6 -j 12 --record` on the final layout of the second pass (build E, made by `make
+UPC_BUILD=build/upc6 build/upc6/final.gds` at that commit), the configuration's `layout` variable naming the
+results folder under `build/`; "build E" rows name the project's own checks on the same layout (run record
+"Second pass").
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Main clock at SS, with OCV | 847 ps | worst setup slack +13.1 ps in func at SS (+146.8 ps at TT, +198.4 ps at FF) in the second run's timing reports; +6.95 ps on the router's extraction | sign-off, second pass: timing reports (its slack check had not ended) | met in the reports; slack check open |
-| Hold at FF, both modes | met | +10.2 ps at FF in func and in shift; scan shift hold met at every corner (+25.0 ps at SS, +16.1 ps at TT) | sign-off, second pass: slack | met in the reports written so far |
-| Clock pin slew at TT | at most 60 ps (sign-off's bar on ASAP7) | not yet judged (the second run's clocks check had not ended); on placement estimates at TT, 14 clock pins over 60 ps (worst 78.0 ps) against 2,706 (130.6 ps) before the leaves were bounded | sign-off, second pass: clocks | **open** |
+| Main clock at SS, with OCV | 847 ps | worst setup slack +13.1 ps in func at SS (+146.8 ps at TT, +198.4 ps at FF); +6.95 ps on the router's extraction | sign-off, third run: slack | met |
+| Hold at FF, both modes | met | +10.2 ps at FF in func and in shift; +25.0 ps at SS and +16.1 ps at TT | sign-off, third run: slack | met |
+| Clock pin slew at TT | at most 60 ps (sign-off's bar on ASAP7) | 37.4 ps, no clock pin of 17,691 over (72.6 ps and 520 pins over on the first pass) | sign-off, third run: clocks | met |
 | Throughput, long workload | 1 beat per cycle | 1.0000 (one expert per token: 1.0000) | sign-off's bench, figure bench_beats_per_cycle | met on RTL |
 | Accept-to-write latency | at most 10 cycles | 8 cycles from issue on every issued beat of the 10 bench runs | `make check-latency` | met on RTL |
 | Outline and utilization | about 6:1, 56% | core 765.29 x 127.44 um (6.0:1); 56.0% at synthesis, 58.9% placed, 61.2% in the final layout | `make check-floorplan` on the placed and final DEF of build E | met |
 | SLVT share | at most 28% | 23.90% of 101,699 cells; none among the 4,184 registers that drive the SRAMs | `make check-vt`, build E | met |
 | Wire length between drivers | at most 150 um | 235 routed signal nets over 150 um, longest 229.2 um | `make check-wire-length`, build E | **missed** |
-| Clock tree | SRAMs one buffer early | SRAMs clocked at least 47.2 ps before their registers at SS and 24.3 ps at FF; skew at the port registers 35.0 ps (row input) and 30.6 ps (output stream) at SS | `make check-clock`, build E | met |
-| Static IR drop | at most 3% per rail | not yet judged in the second run; 108 supply pin shapes a rail, passed in the first whole run | sign-off, second pass: ir | **open** |
-| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed (the deck on a fifth of the die's windows, markers only in the rules that stock blocks break too); LVS passed, wells tied to taps | sign-off, second pass: drc, lvs | met |
+| Clock tree | SRAMs one buffer early | SRAMs clocked at least 47.2 ps before their registers at SS and 24.3 ps at FF; skew at the port registers 35.0 ps (row input) and 30.6 ps (output stream) at SS; sign-off's port register skew of `clk` 34.2 ps at SS (at most 42.35 ps) | `make check-clock`, build E; sign-off, third run: clocks | met |
+| Static IR drop | at most 3% per rail | 1.03% on VDD (7.24 mV), 1.02% on VSS, each rail fed over its 108 pin shapes on M9 | sign-off, third run: ir | met |
+| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed (the deck on a fifth of the die's windows, markers only in the rules that stock blocks break too); LVS passed: no open among 106,808 nets, no short, wells tied to taps (metal traced to the cells' pins, the kit having no LVS deck) | sign-off, third run: drc, lvs | met |
 | Router DRC, overflow | none | 0 violations, no overflow | `make flow-ci`, build E | met on the router's checker |
 | Cells | about 80,000 placed | 68,742 synthesized, 101,699 in the final layout (port buffers, repair, tree and scan; taps and fill aside) | run record "Second pass" | 27% over the plan's estimate, within the specification's ceiling of 160,000 |
-| Coverage | 90% of lines and branches | 99.06% of lines (634 of 640), 98.31% of branches (232 of 236), from all bench runs together; no exclusion (sign-off leaves out 5 points in constant functions) | sign-off's coverage in the first whole run; also in CI | met |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off's mutants in both whole runs; also in CI | met, three survivors listed below |
+| Coverage | 90% of lines and branches | 99.06% of lines (634 of 640), 98.31% of branches (232 of 236), from all bench runs together; no exclusion (sign-off leaves out 5 points in constant functions) | sign-off's coverage in the third whole run; also in CI | met |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off's mutants in every whole run; also in CI | met, three survivors listed below |
 | Equivalence of the last netlist | proved | final.v of build E proved equal to synth.v, and synth.v to the RTL (the equivalence checker, exit 0 in both jobs, scan_en held at 0) | `make equiv`, in CI | met |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written from build E's final layout: LEF of 706 pins, 767.448 x 129.600 um; each corner's timing model written in a session of its own (setup +7.0 ps at SS, hold +9.8 ps at FF there) and read back with 706 pins | `make views UPC_BUILD=build/upc6` | written |
 | Early sign-off of constraints and taps | pass | SIGNOFF PARTIAL with every early check passed | `make signoff-early` on the placed design, in CI | met |
 
 The second pass (run record "Second pass") addresses each miss of the first whole run: hold on the scan
 ports is timed in functional mode, so the flow repairs it; every data port has a buffer; the clock tree's
-leaves hold at most 16 sinks within 30 um (whether that meets the clock slew bar awaits the second run's clocks check); the ECO brings SLVT to 24% and keeps the taps fixed. The
-second whole run's placement and LVS checks pass on it; both failed on build D, whose ECO had moved
-taps. Its figures for the checks that had not ended are open.
+leaves hold at most 16 sinks within 30 um, which brought the clock pin slew at TT from 72.6 to 37.4 ps; the
+ECO brings SLVT to 24% and keeps the taps fixed. The third pass (run record "Third pass") worked on the long
+nets: its build H leaves 74 instead of 235, but it is not the final layout, since it gives up some timing and
+port register skew and has no whole sign-off run of its own.
 
 Open items are listed with their figures in `signoff/pending`.
 
@@ -71,23 +78,28 @@ fillers aside). The plan document gives the same figures in its section "RTL fre
 
 Found by reasoning, by probes or by the runs, and not yet answered:
 
-- 235 routed nets run over 150 um between drivers (longest 229.2 um), bent around the crowded south channel
-  ends of the macro row. Repair at 100 um on placement estimates did not shorten them, and splitting them in
-  the ECO cost 41 ps of setup.
+- 235 routed nets run over 150 um between drivers (longest 229.2 um): drain chain hops of 80 to 95 um
+  between bank channels whose routes climb over the macros. Repair at 100 um leaves such hops whole, and
+  splitting them in the ECO cost 41 ps of setup. In the third pass (run record "Third pass"), build H kept
+  repair's splits at placement and cut them to 74 (longest 209.1 um), with the macro row moved 5.4 um north;
+  it is not yet the final layout, and it still misses the target.
+- The wire length check measures a load that no wire of its net touches to the nearest point of the
+  net's wires plus the gap, instead of failing it; opens are left to sign-off's LVS and the router's
+  checks.
 - The RTL's assertions hold from a zero start, which is how sign-off runs the RTL. From a random start
   they can fire in the cycles before the reset synchronizer has asserted the logic reset.
 - The APB read tag never decides an outcome at the normal clock ratio, because the recovery wait after
   `presetn` alone already discards a stale response. No failing case exercises the tag.
 - The latency check counts from issue, as the plan does. The time a beat waits in the input register
   before it issues is not bounded by that check.
-- The south channel ends of the banks use up to 85% of their vertical tracks on global routes, the
-  tightest place of the floorplan, and the cause of the long routed nets above.
+- The south channel ends of the banks use up to 88% of their vertical tracks on global routes, the
+  tightest place of the floorplan, and the routes of the south strip use 76% of its M4 tracks. A wider
+  south strip (build F of the third pass) took that to 66% but removed only 28 of the long nets, so the
+  strip's tracks are not their main cause.
 - Figures on paths through an SRAM rest on a typical-only model and are estimates.
 - Three mutants survive. Reading the RTL (not a proof) shows why no test reaches them: the valid bits of
   the multiplier's and the adder's first stage held at 1 change only which cycles their clock gates open,
   and `token_count != 0` held at 1 is true for every token count that the registers accept (1 to 128).
-- The hand-off views (`make views`) were last written from the first pass's layout and were not made again
-  from the second pass's.
 
 ## Using it
 
@@ -101,12 +113,13 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage, mutants), the flow at full size from
-synthesis through detailed routing and the ECO with the routed design's check, the early sign-off of the
-placed design, the floorplan and scan check, and the equivalence proof of the final netlist. In a fresh clone
-with an empty HOME it passed in 3,592 s (about 60 minutes, beside a sign-off run) with 8 layout threads,
-well over the 30 minutes aimed at: the flow from synthesis through the ECO took 41 of them, and the two
-equivalence jobs about 7. On a machine without the locked copy of the specification's limits, sign-off's lock check is N/A.
+It runs sign-off's function checks (lock, design, bench, coverage, mutants) beside the layout steps (`make -j2`):
+the flow at full size from synthesis through detailed routing and the ECO with the routed design's check, the
+early sign-off of the placed design, the floorplan and scan check, and the equivalence proof of the final
+netlist. In a fresh clone of commit `b0d9b62` with an empty HOME it passed in 2,861 s (about 48 minutes) with
+8 layout threads, on a machine that was also running a whole sign-off run and a layout build, and reproduced
+build E's figures (setup +7.0 ps at SS, hold +9.8 ps at FF). That is still well over the 30 minutes aimed at:
+the flow from synthesis through the ECO takes most of it. On a machine without the locked copy of the specification's limits, sign-off's lock check is N/A.
 
 Other targets:
 
