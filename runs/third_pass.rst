@@ -162,4 +162,6 @@ Build H cuts the long nets from 235 to 74 (longest 209.1 um) for 1 ps of setup a
 flow's extraction, 7,500 more cells, and 16 ps more skew at the row input registers; it still misses the
 target. It needs the plan's floorplan (the row 5.4 um north of the middle) and the floorplan check changed
 with it, and a whole sign-off run, before it can replace build E. Build G's lesson stands: repair on
-global routes must not aim below 100 um here. What the runs point to next: the 74 nets that are left.
+global routes must not aim below 100 um here. What the runs point to next: the 74 nets that are left, most of them still hops
+of about 95 um from a repeater at the west edge of bank 2's channel (x near 205 um) to bank 3's drain
+chain gates (x near 300 um), and a few in the south part of the center column.
