@@ -182,3 +182,12 @@ cell area with taps and macros.
      - 0
      - 60,033 um2
      - Third pass
+   * - Whole sign-off run on build H of the third pass
+     - sign-off, whole
+     - +8.4 ps
+     - 0
+     - +5.9 ps (func and shift)
+     - 0
+     - deck passed (stock rules only); SIGNOFF PASS
+     - 60,033 um2
+     - Third pass

@@ -155,13 +155,31 @@ out, the check still stops with "not reached". A load that no wire touches at al
 the nearest point of the net's wires plus the gap, not failed; opens are left to sign-off's LVS and the
 router's checks.
 
+Sign-off of build H
+-------------------
+
+``signoff run signoff/upc.toml -D layout=upc9 -j 12 --record``, from a checkout of branch ``flow3`` at
+commit ``c0f0836``, 06:55 to 10:02 beside other runs: **SIGNOFF PASS upc: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record**. Setup +8.4 ps at SS and hold +5.9 ps at FF in both
+modes (build E: +13.1 and +10.2 ps); clock pin slew at TT 37.8 ps; port register skew of ``clk`` 31.5 ps at
+SS (at most 42.35 ps); IR drop 1.04%; 109,223 placed cells, 61.6% utilization; DRC, LVS and routing clean.
+Its console output is kept whole in the excerpts folder of the run records; its figures went to that
+checkout's copy of ``runs/signoff.csv`` and are not in the main line's.
+
+Branch ``flow4`` (commit ``428e06f``) holds build H's flow brought up to the main line, with the plan's
+floorplan section and the floorplan check moved to the row 5.4 um north of the middle (the check fails
+build E's final layout and passes build H's). CI on a fresh clone of that commit with an empty HOME passed
+in 5,190 s, on a machine busy with build H's sign-off run, and reproduced build H's figures (setup +5.9 ps,
+hold +7.5 ps, no router violation).
+
 Outcome
 -------
 
 Build H cuts the long nets from 235 to 74 (longest 209.1 um) for 1 ps of setup and 2.3 ps of hold at the
 flow's extraction, 7,500 more cells, and 16 ps more skew at the row input registers; it still misses the
-target. It needs the plan's floorplan (the row 5.4 um north of the middle) and the floorplan check changed
-with it, and a whole sign-off run, before it can replace build E. Build G's lesson stands: repair on
+target. Sign-off passes it. It has not replaced build E yet: the README's figures, the RTL freeze
+figures (58.9% placed and 61.6% final on build H) and the hand-off views would move with it, and it gives up
+4.7 ps of setup and 4.3 ps of hold at sign-off for the 161 nets that it brings under the limit. Build G's lesson stands: repair on
 global routes must not aim below 100 um here. What the runs point to next: the 74 nets that are left, most of them still hops
 of about 95 um from a repeater at the west edge of bank 2's channel (x near 205 um) to bank 3's drain
 chain gates (x near 300 um), and a few in the south part of the center column.

@@ -60,8 +60,8 @@ The second pass (run record "Second pass") addresses each miss of the first whol
 ports is timed in functional mode, so the flow repairs it; every data port has a buffer; the clock tree's
 leaves hold at most 16 sinks within 30 um, which brought the clock pin slew at TT from 72.6 to 37.4 ps; the
 ECO brings SLVT to 24% and keeps the taps fixed. The third pass (run record "Third pass") worked on the long
-nets: its build H leaves 74 instead of 235, but it is not the final layout, since it gives up some timing and
-port register skew and has no whole sign-off run of its own.
+nets: its build H leaves 74 instead of 235 and a whole sign-off run on it also ended SIGNOFF PASS (setup
++8.4 ps, hold +5.9 ps), but it is not yet the final layout; its flow waits on branch `flow4`.
 
 Open items are listed with their figures in `signoff/pending`.
 
@@ -82,7 +82,7 @@ Found by reasoning, by probes or by the runs, and not yet answered:
   between bank channels whose routes climb over the macros. Repair at 100 um leaves such hops whole, and
   splitting them in the ECO cost 41 ps of setup. In the third pass (run record "Third pass"), build H kept
   repair's splits at placement and cut them to 74 (longest 209.1 um), with the macro row moved 5.4 um north;
-  it is not yet the final layout, and it still misses the target.
+  sign-off passes it, but it is not yet the final layout, and it still misses the target.
 - The wire length check measures a load that no wire of its net touches to the nearest point of the
   net's wires plus the gap, instead of failing it; opens are left to sign-off's LVS and the router's
   checks.
