@@ -58,3 +58,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_beats_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: a 6:1 core at 56% utilization, 767.448 x 129.600 um die
+[[goal]]
+figure = "die_area_um2"
+max = 99500
