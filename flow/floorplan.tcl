@@ -52,8 +52,10 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
 # Banks 0 to 3 stand west of the center column and 4 to 7 east of it, back
 # to back. Each bank is a facing pair around a 20 um channel: the low half
 # mirrored (MY) with its pins east, the high half upright (R0) with its pins
-# west. The row sits across the middle of the height, on an M4 track so that
-# the pins meet the tracks.
+# west. The row sits across the height on an M4 track, so that
+# the pins meet the tracks. It stands 5.4 um north of the middle: the south
+# strip carries the drain chain and the output stream and ran at 76% of its
+# M4 tracks with the row in the middle, the north strip at 37%.
 set sram_master [[ord::get_db] findMaster fakeram7_256x256]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
@@ -63,7 +65,8 @@ set bank_slots {0 1 2 3 4 5 6 7}
 set center_width [expr {$core_width - 8 * $bank_width}]
 set center_x [expr {$margin + 4 * $bank_width}]
 set m4_pitch 0.048
-set row_y [expr {round(($margin + ($core_height - $sram_height) / 2) / $m4_pitch) * $m4_pitch}]
+set row_north 5.4
+set row_y [expr {round(($margin + ($core_height - $sram_height) / 2 + $row_north) / $m4_pitch) * $m4_pitch}]
 puts [format "floorplan: bank %.2f um, center column %.2f um, macro row at y %.3f um" \
   $bank_width $center_width $row_y]
 

@@ -9,6 +9,7 @@ from collections import defaultdict
 SRAM = "fakeram7_256x256"
 SIDE_PORTS = ("clk", "rst_n", "pclk", "presetn")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+ROW_NORTH_OF_MIDDLE_UM = 5.4
 
 failures = []
 
@@ -183,10 +184,10 @@ def main():
     report("macro orientation", orient_ok, "low halves MY (FN) with pins east, high halves R0 (N) with pins west, fixed")
     rows = {round(c[2], 3) for c in srams.values()}
     sram_height = masters[SRAM]["size"][1]
-    middle = core[1] + (core_height - sram_height) / 2
+    planned = core[1] + (core_height - sram_height) / 2 + ROW_NORTH_OF_MIDDLE_UM
     row_y = min(rows)
-    report("macro row", len(rows) == 1 and abs(row_y - middle) < 0.6,
-           f"one row at y {row_y:.3f} um, middle of the core at {middle:.3f} um")
+    report("macro row", len(rows) == 1 and abs(row_y - planned) < 0.6,
+           f"one row at y {row_y:.3f} um, planned {ROW_NORTH_OF_MIDDLE_UM} um north of the middle at {planned:.3f} um")
     boxes = {key: box(c, masters) for key, c in srams.items()}
     gaps = [boxes[(bank, "hi")][0] - boxes[(bank, "lo")][2] for bank in range(8)]
     report("bank channels", all(abs(g - channel) < 0.01 for g in gaps),
