@@ -104,7 +104,9 @@ dict for {bank pair} $srams {
 }
 
 # Hand-built part of the tree
-# The trunk runs from the west pin to the center of the strip. From there a
+# The trunk runs from the west pin to the center of the strip in hops of
+# about 96 um. In three hops, the 128 um hop along the narrower north strip
+# routed to 174.5 um, over the 150 um limit. From there a
 # spine in the north strip splits twice on each side and ends in a tap at
 # the north end of each bank's channel, beside the SRAM clock pins. The
 # center and the clk registers of the control block at the west end get
@@ -117,9 +119,10 @@ set west_spine_x [expr {([dict get $channel_x 0] + [dict get $channel_x 3]) / 2.
 set east_spine_x [expr {([dict get $channel_x 4] + [dict get $channel_x 7]) / 2.0}]
 set plan [list \
   clock_trunk0 clk 4.0 $pin_y \
-  clock_trunk1 clock_trunk0 [expr {$center_x / 3.0}] $north_y \
-  clock_trunk2 clock_trunk1 [expr {2.0 * $center_x / 3.0}] $north_y \
-  clock_root clock_trunk2 $center_x $north_y \
+  clock_trunk1 clock_trunk0 [expr {$center_x / 4.0}] $north_y \
+  clock_trunk2 clock_trunk1 [expr {2.0 * $center_x / 4.0}] $north_y \
+  clock_trunk3 clock_trunk2 [expr {3.0 * $center_x / 4.0}] $north_y \
+  clock_root clock_trunk3 $center_x $north_y \
   clock_spine_west clock_root $west_spine_x $north_y \
   clock_spine_east clock_root $east_spine_x $north_y \
   clock_spine_center clock_root [expr {$center_x + 2.0}] [expr {$row_middle + 20.0}] \
@@ -236,8 +239,8 @@ report_worst_slack -min
 # scan_en is free during hold repair, so that the shift paths between
 # neighbouring scan flops get their padding too. The margins cover the step
 # from estimated to extracted wires.
-repair_design -max_wire_length $max_wire_um
-repair_timing -setup -setup_margin 10
+repair_design -max_wire_length $place_max_wire_um
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]

@@ -41,8 +41,12 @@ set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 # The specification allows 150 um of routed wire from a driver to its
 # farthest load. Repair spaces repeaters on placement estimates, and the
 # routes of the first pass ran up to 45% longer than those (218 um on nets
-# that repair had left at 150 um), so repair aims at 100 um.
+# that repair had left at 150 um), so repair on global and detailed routes
+# aims at 100 um. Placement and the tree aim at 80 um, and setup repair there
+# keeps those repeaters. Repair at 60 um on global routes split bent routes
+# again each round and lost 311 ps (run record "Third pass").
 set max_wire_um 100
+set place_max_wire_um 80
 
 # Tool settings
 # A stage calls these hooks where the layout tool has options of its own.
