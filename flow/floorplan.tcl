@@ -125,10 +125,13 @@ source flow/power_grid.tcl
 source flow/scan_insert.tcl
 
 # Bank regions
-# The cells of each bank module are held to the column of its channel, over
-# the full height, so that the command, read and write registers and the
-# bank's stage of both read chains stay at the SRAM pins. The column belongs
-# to the bank alone.
+# The cells of each bank module are held to the column of its channel, so
+# that the command, read and write registers stay at the SRAM pins. Each bus
+# that crosses the macro row between channels keeps a band of its own, with
+# the bits in one order in every bank, so that a hop between neighbouring
+# banks is a nearly straight run of about 87 um. With both read chain stages
+# free over the channel's height, the drain chain's hops climbed over the
+# macros beside the accumulate chain's and routed up to 229 um.
 set bank_prefixes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
@@ -136,22 +139,118 @@ foreach inst [$block getInsts] {
   regexp {^(.*\.)[^.]*_(lo|hi)(w|gh)?\.} [$inst getName] -> prefix
   dict set bank_prefixes $bank $prefix
 }
-set core_top [expr {round(($margin + $core_height) * $dbu)}]
+
+# Find the gates of a read chain stage
+# They are the loads of the stage's select register, through the buffers and
+# inverters of the select net, and each one's bit is that of the read
+# register on its other input.
+proc stage_gates {block flop_name} {
+  set flop ""
+  foreach inst [$block getInsts] {
+    if {[string match "$flop_name\$*" [$inst getName]]} {
+      set flop $inst
+    }
+  }
+  if {$flop eq ""} {
+    error "floorplan: no register $flop_name"
+  }
+  set select_nets [list [[$flop findITerm QN] getNet]]
+  set gates {}
+  for {set index 0} {$index < [llength $select_nets]} {incr index} {
+    foreach iterm [[lindex $select_nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+        lappend select_nets [[$load findITerm Y] getNet]
+      } else {
+        dict set gates $load 1
+      }
+    }
+  }
+  set bits {}
+  foreach gate [dict keys $gates] {
+    set bit ""
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] in $select_nets} continue
+      set source [data_source $iterm]
+      if {$source ne "" && [regexp {read_data\\?\[(\d+)\\?\]} [[$source getInst] getName] -> bit]} break
+    }
+    if {$bit eq ""} {
+      error "floorplan: no read register behind [$gate getName] of $flop_name"
+    }
+    dict set bits $gate $bit
+  }
+  return $bits
+}
+
+proc add_region {block name x0 y0 x1 y1 cells} {
+  global dbu
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach inst $cells {
+    $region addInst $inst
+  }
+}
+
+# Read pins by group
+# A half's read pins stand on its inner edge from the bottom of the macro up,
+# at the same height in both halves and in every bank. Groups of 32 bits
+# give each group a band of its own.
+set half_bits 256
+set group_bits 32
+set groups [expr {$half_bits / $group_bits}]
+set group_y {}
+for {set group 0} {$group < $groups} {incr group} {
+  set first [[$sram_master findMTerm "rd_out\[[expr {$group * $group_bits}]\]"] getBBox]
+  set last [[$sram_master findMTerm "rd_out\[[expr {($group + 1) * $group_bits - 1}]\]"] getBBox]
+  lappend group_y [expr {$row_y + [$first yMin] / double($dbu)}] [expr {$row_y + [$last yMax] / double($dbu)}]
+}
+
+# Place the stages by band
+# A bank's accumulate stage stands in its channel beside the read pins of its
+# bits, where its hops cross over the macros on M6. Its drain stage stands in
+# the south strip under its channel, group 0 next to the row, where its hops
+# run along the strip.
+set strip_top [expr {$row_y - $keepout}]
+set strip_band [expr {($strip_top - $margin) / $groups}]
+set drain_reach 10.0
+set staged {}
 dict for {bank prefix} $bank_prefixes {
   set slot [lsearch $bank_slots $bank]
   set x [expr {$margin + $slot * $bank_width + ($slot >= 4 ? $center_width : 0) + $sram_width}]
-  set region [odb::dbRegion_create $block bank$bank]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($margin * $dbu)}] \
-    [expr {round(($x + $channel_width) * $dbu)}] $core_top
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
-      $region addInst $inst
-      incr members
+  foreach chain {accumulate drain} {
+    set members {}
+    dict for {gate bit} [stage_gates $block ${prefix}select_$chain] {
+      dict lappend members [expr {($bit % $half_bits) / $group_bits}] $gate
+      dict set staged [$gate getName] 1
+    }
+    for {set group 0} {$group < $groups} {incr group} {
+      set cells [expr {[dict exists $members $group] ? [dict get $members $group] : {}}]
+      if {[llength $cells] != 2 * $group_bits} {
+        error "floorplan: bank $bank $chain group $group has [llength $cells] gates, expected [expr {2 * $group_bits}]"
+      }
+      if {$chain eq "accumulate"} {
+        lassign [lrange $group_y [expr {2 * $group}] [expr {2 * $group + 1}]] y0 y1
+        add_region $block bank${bank}_$chain$group $x [expr {$y0 - 0.3}] [expr {$x + $channel_width}] [expr {$y1 + 0.3}] $cells
+      } else {
+        set y1 [expr {$strip_top - $group * $strip_band}]
+        add_region $block bank${bank}_$chain$group [expr {$x - $drain_reach}] [expr {$y1 - $strip_band}] \
+          [expr {$x + $channel_width + $drain_reach}] $y1 $cells
+      }
     }
   }
-  puts "floorplan: region bank$bank holds $members cells"
+
+  # Hold the rest of the bank to its channel
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock] && ![dict exists $staged [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  add_region $block bank$bank $x $margin [expr {$x + $channel_width}] [expr {$margin + $core_height}] $cells
+  puts "floorplan: bank$bank holds [llength $cells] cells in its channel and 2 x [expr {$groups * 2 * $group_bits}] read chain gates in bands"
 }
 
 # Save
