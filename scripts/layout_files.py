@@ -225,3 +225,153 @@ def pin_boxes(design, masters, instance, pin):
         bx, by = transform(orient, width, height, x2, y2)
         boxes.append((x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by)))
     return boxes
+
+
+PLACEMENT = ("PLACED", "FIXED", "FIRM", "COVER")
+
+
+def stream_def(path, nets=True, skip=None):
+    """Read a DEF line by line, strictly, without its wires.
+
+    Returns the units, die box, components {name: (master, x, y, orient)}, ports {name: {"location",
+    "direction", "use"}}, nets {name: {"use", "terminals"}} and a count by master of the components
+    whose master matches skip, which are counted but not kept. Names lose their escapes. Any line of
+    the COMPONENTS, PINS or NETS section that cannot be read, or a section whose count does not
+    match its header, raises ReadError.
+    """
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise ReadError(f"cannot read DEF {path}: {error}")
+    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}, "skipped": {}}
+    counts = {}
+    section_name = None
+    expected = 0
+    entry = []
+    entry_line = 0
+    ended = False
+    with handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            if section_name is None:
+                header = re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS) (\d+) ;$", text)
+                if header:
+                    section_name, expected = header.group(1), int(header.group(2))
+                    counts[section_name] = 0
+                elif text.startswith("UNITS DISTANCE MICRONS"):
+                    design["units"] = int(text.split()[3])
+                elif text.startswith("DIEAREA"):
+                    values = [int(value) for value in re.findall(r"-?\d+", text)]
+                    if len(values) != 4:
+                        raise ReadError(f"line {number}: cannot read the die area")
+                    design["die"] = values
+                elif text == "END DESIGN":
+                    ended = True
+                continue
+
+            if text == f"END {section_name}":
+                if entry:
+                    raise ReadError(f"line {entry_line}: {section_name} entry without its ';'")
+                if section_name != "SPECIALNETS" and counts[section_name] != expected:
+                    raise ReadError(f"{section_name} holds {counts[section_name]} entries, its header says {expected}")
+                section_name = None
+                continue
+            if section_name == "SPECIALNETS":
+                continue
+
+            # Entries start with '-' and end with ';'
+            if text.startswith("- "):
+                if entry:
+                    raise ReadError(f"line {entry_line}: {section_name} entry without its ';'")
+                entry_line = number
+            elif not entry or not (text.startswith(("+", "(", "NEW ")) or text == ";"):
+                raise ReadError(f"line {number}: cannot read {section_name} line: {text[:80]}")
+            # Route points are left out, since only terminals and attributes are kept
+            if section_name != "NETS" or not text.startswith(("NEW ", "+ ROUTED", "+ FIXED", "+ COVER", "+ NOSHIELD")):
+                entry.append(text)
+            if not text.endswith(";"):
+                continue
+            counts[section_name] += 1
+            words = " ".join(entry).replace(";", " ; ").split()
+            entry = []
+            if design["units"] is None:
+                raise ReadError(f"line {number}: {section_name} before the UNITS line")
+            units = design["units"]
+            if section_name == "COMPONENTS":
+                read_component(design, words, units, skip, entry_line)
+            elif section_name == "PINS":
+                read_port(design, words, units, entry_line)
+            elif nets:
+                read_net(design, words, entry_line)
+    if section_name is not None:
+        raise ReadError(f"the file ends inside {section_name}, after {counts[section_name]} of {expected} entries")
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        if name not in counts:
+            raise ReadError(f"no {name} section")
+    if not ended:
+        raise ReadError("no END DESIGN line")
+    if design["die"] is None:
+        raise ReadError("no DIEAREA line")
+    return design
+
+
+def read_component(design, words, units, skip, number):
+    if len(words) < 4 or words[0] != "-":
+        raise ReadError(f"line {number}: cannot read component: {' '.join(words)[:80]}")
+    name, master = words[1].replace("\\", ""), words[2]
+    if skip is not None and skip.match(master):
+        design["skipped"][master] = design["skipped"].get(master, 0) + 1
+        return
+    for index, word in enumerate(words):
+        if word in PLACEMENT and index + 5 < len(words) and words[index + 1] == "(" and words[index + 4] == ")":
+            try:
+                x, y = int(words[index + 2]) / units, int(words[index + 3]) / units
+            except ValueError:
+                break
+            design["components"][name] = (master, x, y, words[index + 5])
+            return
+    raise ReadError(f"line {number}: component {name} has no placement")
+
+
+def read_port(design, words, units, number):
+    if len(words) < 2 or words[0] != "-":
+        raise ReadError(f"line {number}: cannot read port: {' '.join(words)[:80]}")
+    text = " ".join(words)
+    place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", text)
+    rect = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    direction = re.search(r"\+ DIRECTION (\S+)", text)
+    use = re.search(r"\+ USE (\S+)", text)
+    location = None
+    if place:
+        x, y = int(place.group(1)), int(place.group(2))
+        if rect:
+            x += (int(rect.group(1)) + int(rect.group(3))) / 2
+            y += (int(rect.group(2)) + int(rect.group(4))) / 2
+        location = (x / units, y / units)
+    design["pins"][words[1]] = {
+        "location": location,
+        "direction": direction.group(1) if direction else "INPUT",
+        "use": use.group(1) if use else "SIGNAL",
+    }
+
+
+def read_net(design, words, number):
+    if len(words) < 2 or words[0] != "-":
+        raise ReadError(f"line {number}: cannot read net: {' '.join(words)[:80]}")
+    terminals = []
+    index = 2
+    while index < len(words) and words[index] == "(":
+        if index + 3 >= len(words) or words[index + 3] != ")":
+            raise ReadError(f"line {number}: cannot read a terminal of net {words[1]}")
+        terminals.append((words[index + 1].replace("\\", ""), words[index + 2].replace("\\", "")))
+        index += 4
+    if index < len(words) and words[index] not in ("+", ";"):
+        raise ReadError(f"line {number}: cannot read net {words[1]} after its terminals: {words[index]}")
+    use = "SIGNAL"
+    if "USE" in words[index:]:
+        position = words.index("USE", index)
+        if position + 1 < len(words):
+            use = words[position + 1]
+    design["nets"][words[1].replace("\\", "")] = {"use": use, "terminals": terminals}
