@@ -75,3 +75,16 @@ check-latency:
 	  echo $$? > $(CHECKS_BUILD)/latency/$$run.status; \
 	done
 	@python3 scripts/check_latency.py --package rtl/upc_pkg.sv --rtl $(CHECKS_RTL) --runs $(CHECKS_BUILD)/latency
+
+# Cells of a final layout by kind
+# No file prerequisites, so that pointing the target at another build's
+# layout never makes that build's stages run again.
+KINDS_DEF ?= $(UPC_BUILD)/final.def
+KINDS_NETLIST ?= $(UPC_BUILD)/synth.v
+KINDS_REPORT ?= $(CHECKS_BUILD)/cell_kinds.txt
+
+.PHONY: cell-kinds
+cell-kinds:
+	@mkdir -p $(dir $(KINDS_REPORT))
+	python3 scripts/cell_kinds.py --def $(KINDS_DEF) --netlist $(KINDS_NETLIST) --lef $(CHECKS_LEF) \
+	  --report $(KINDS_REPORT)
