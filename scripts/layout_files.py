@@ -350,7 +350,7 @@ def read_port(design, words, units, number):
             x += (int(rect.group(1)) + int(rect.group(3))) / 2
             y += (int(rect.group(2)) + int(rect.group(4))) / 2
         location = (x / units, y / units)
-    design["pins"][words[1]] = {
+    design["pins"][words[1].replace("\\", "")] = {
         "location": location,
         "direction": direction.group(1) if direction else "INPUT",
         "use": use.group(1) if use else "SIGNAL",
