@@ -88,3 +88,15 @@ cell-kinds:
 	@mkdir -p $(dir $(KINDS_REPORT))
 	python3 scripts/cell_kinds.py --def $(KINDS_DEF) --netlist $(KINDS_NETLIST) --lef $(CHECKS_LEF) \
 	  --report $(KINDS_REPORT)
+
+# Worst paths of a sign-off run, placed in its layout
+# PATHS_TIMING is the timing folder of the run, PATHS_DEF the layout it read.
+PATHS_TIMING ?= $(BUILD)/signoff/upc.full/timing
+PATHS_DEF ?= $(UPC_BUILD)/final.def
+PATHS_REPORT ?= $(CHECKS_BUILD)/worst_paths.txt
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(dir $(PATHS_REPORT))
+	python3 scripts/worst_paths.py --timing $(PATHS_TIMING) --def $(PATHS_DEF) --lef $(CHECKS_LEF) \
+	  --report $(PATHS_REPORT)
