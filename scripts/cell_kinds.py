@@ -404,6 +404,7 @@ def main():
                      f"{padded_share} {per_padded}")
     if any(" + " in group for group in buffers):
         lines.append("a group joined by + holds buffers whose chains reach endpoints of several classes")
+    lines.append("padded counts the pins of a class that any hold buffer reaches, those of joined groups included")
     sram_buffers = sum(len(names) for group, names in buffers.items() if group.startswith("SRAM"))
     sram_pins = sum(count for group, count in design_pins.items() if group.startswith("SRAM"))
     register_groups = ("register D", "register scan in (SI)")
