@@ -136,6 +136,8 @@ Other targets:
 | `make signoff-early` | sign-off's early checks on the placed design |
 | `make checks` | the project's own checks (Vt, wire length, clock, scan, four-state, latency) |
 | `make equiv` | proves the last netlist of the flow equal to the RTL |
+| `make cell-kinds` | the cells of a final layout by kind (synthesis, registers, clock tree, port buffers, repair by purpose, hold buffers, taps, SRAMs; fillers apart) with area and share, and the hold buffers by the endpoints that they pad; `KINDS_DEF` and `KINDS_NETLIST` name another build's layout and synthesized netlist |
+| `make worst-paths` | the ten worst setup endpoints at SS and hold endpoints at FF of mode func and the worst of mode shift in a sign-off run (`PATHS_TIMING`, its timing folder), each with its class and where it runs in the layout (`PATHS_DEF`) |
 
 `build/` is meant to be a link to a folder outside the checkout, for example `/var/cache/upc-build`.
 
