@@ -56,9 +56,13 @@ $(VIEWS_LAYOUT) $(VIEWS_TIMING): private THREADS = $(VIEWS_THREADS)
 $(VIEWS_DIR)/upc.gds: $(VIEWS_DIR)/views.hash
 	cp $(UPC_BUILD)/final.gds $@
 
+# Pins by edge and obstructions of the abstract, read from the LEF itself
+VIEWS_LEF_SUMMARY = $(VIEWS_DIR)/upc_lef.json
+
 .PHONY: views
 views: $(VIEWS)
 	@for view in $(VIEWS); do \
 	  if [ ! -s $$view ]; then echo "views: FAIL $$view is missing or empty"; exit 1; fi; \
 	  printf "views: %-40s %12d bytes\n" $$view $$(stat -c %s $$view); \
 	done
+	@python3 scripts/check_lef.py --lef $(VIEWS_DIR)/upc.lef --summary $(VIEWS_LEF_SUMMARY)
