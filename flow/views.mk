@@ -66,3 +66,12 @@ views: $(VIEWS)
 	  printf "views: %-40s %12d bytes\n" $$view $$(stat -c %s $$view); \
 	done
 	@python3 scripts/check_lef.py --lef $(VIEWS_DIR)/upc.lef --summary $(VIEWS_LEF_SUMMARY)
+
+# Figures for the integration notes
+# From a whole sign-off run, the abstract's summary and the scan chain record.
+NOTE_RUN ?= $(SIGNOFF_OUT)
+NOTE_SCAN_CHAINS ?= $(UPC_BUILD)/scan_chains.txt
+
+.PHONY: note-figures
+note-figures:
+	python3 scripts/note_figures.py --run $(NOTE_RUN) --lef-summary $(VIEWS_LEF_SUMMARY) --scan-chains $(NOTE_SCAN_CHAINS)
