@@ -232,6 +232,29 @@ def check_cover(macro, layers, margin):
     return verdicts
 
 
+def straps_of(pin, box, units):
+    """Shapes of a supply pin that run from edge to edge, by layer: count, widths, pitches and first place."""
+    straps = {}
+    for layer, x1, y1, x2, y2 in pin["shapes"]:
+        if y1 <= 0 and y2 >= box[1]:
+            low, high = x1, x2
+        elif x1 <= 0 and x2 >= box[0]:
+            low, high = y1, y2
+        else:
+            continue
+        straps.setdefault(layer, []).append((low, high))
+    result = {}
+    for layer, spans in straps.items():
+        spans.sort()
+        result[layer] = {
+            "count": len(spans),
+            "widths_um": sorted({(high - low) / units for low, high in spans}),
+            "pitches_um": sorted({(b[0] - a[0]) / units for a, b in zip(spans, spans[1:])}),
+            "first_um": spans[0][0] / units,
+        }
+    return result
+
+
 def bus_of(name):
     return re.sub(r"\[\d+\]$", "", name)
 
@@ -272,6 +295,7 @@ def summarize(macro, path):
             summary["supply_pins"][name] = {
                 "use": pin["use"],
                 "shapes": {layer: sum(1 for shape in pin["shapes"] if shape[0] == layer) for layer in layers},
+                "straps": straps_of(pin, box, units),
             }
             continue
         summary["signal_pins"] += 1
@@ -335,6 +359,10 @@ def main():
     for name, pin in summary["supply_pins"].items():
         shapes = ", ".join(f"{count} on {layer}" for layer, count in pin["shapes"].items())
         progress(f"supply {name} ({pin['use']}): {shapes}")
+        for layer, strap in pin["straps"].items():
+            progress(f"  {strap['count']} straps on {layer} from edge to edge, "
+                     f"{'/'.join(f'{width:g}' for width in strap['widths_um'])} um wide, "
+                     f"pitch {'/'.join(f'{pitch:g}' for pitch in strap['pitches_um'])} um, first at {strap['first_um']:g} um")
 
     # Edge of every signal pin
     misplaced = []

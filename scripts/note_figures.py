@@ -254,6 +254,10 @@ def pin_section(path):
               f"{axis} {item['from_um']:.3f} to {item['to_um']:.3f} um")
     for name, pin in sorted(summary["supply_pins"].items()):
         print(f"{name}: " + ", ".join(f"{count} shapes on {layer}" for layer, count in pin["shapes"].items()))
+        for layer, strap in pin.get("straps", {}).items():
+            print(f"{name} straps on {layer}: {strap['count']}, "
+                  f"{'/'.join(f'{width:g}' for width in strap['widths_um'])} um wide, "
+                  f"pitch {'/'.join(f'{pitch:g}' for pitch in strap['pitches_um'])} um, first at {strap['first_um']:g} um")
     print("obstructions: " + ", ".join(f"{layer} {verdict}" for layer, verdict in summary["cover"].items())
           + f"; also {' '.join(layer for layer in summary['obstructed_layers'] if layer not in summary['cover'])}")
     print(f"pins under an obstruction of their own layer: {summary['pins_under_obstruction']}")
