@@ -123,6 +123,24 @@ def read_budgets(folder, corner):
                 raise MissingSection(f"{path}: unread line: {line[:100]}")
             for port in ports.group(1).split():
                 buses.setdefault(bus_of(port), {}).setdefault(key, set()).add(value.group(1))
+
+    # exceptions that name ports, with continued lines joined
+    joined = text.replace("\\\n", " ")
+    for line in re.findall(r"^(?:set_max_delay|set_false_path) .*$", joined, re.M):
+        words = line.split()
+        if words[0] == "set_max_delay":
+            kind = f"max delay {ps(float(words[-1]))}"
+        else:
+            kind = "false path" + "".join(f" {word[1:]}" for word in words if word in ("-setup", "-hold"))
+        for direction in ("from", "to"):
+            part = re.search(rf"-{direction} (\[list .*?\]\]|\[get_ports [^]]*\])", line)
+            if part is None:
+                continue
+            for port in re.findall(r"\[get_ports \{([^}]*)\}\]", part.group(1)):
+                buses.setdefault(bus_of(port), {}).setdefault("exceptions", set()).add(f"{kind} {direction} the pin")
+    for value, ports in re.findall(r"^set_case_analysis (\S+) \[get_ports \{([^}]*)\}\]$", text, re.M):
+        for port in ports.split():
+            buses.setdefault(bus_of(port), {}).setdefault("exceptions", set()).add(f"held at {value}")
     if not buses:
         raise MissingSection(f"{path} sets no port delay")
     return buses
@@ -152,12 +170,14 @@ def budget_section(folder):
             parts.append(f"load {'/'.join(f'{float(load):g}' for load in sorted(entry['load']))} fF")
         if "driver" in entry:
             parts.append(f"driver {'/'.join(sorted(entry['driver']))}")
+        if "exceptions" in entry:
+            parts.append(", ".join(sorted(entry["exceptions"])))
         print(f"{bus}: " + "; ".join(parts or ["no delay"]))
 
     # budgets must not depend on the corner
     other = read_budgets(folder, "FF")
     for bus, entry in buses.items():
-        for key in ("input_max", "input_min", "output_max", "output_min", "load", "driver"):
+        for key in ("input_max", "input_min", "output_max", "output_min", "load", "driver", "exceptions"):
             if entry.get(key) != other.get(bus, {}).get(key):
                 print(f"note: {bus} {key} differs at FF: {sorted(other.get(bus, {}).get(key, []))}")
 
