@@ -1,129 +1,441 @@
 Integration notes
 =================
 
-``upc`` is delivered as a flat hard macro with its GDS, a LEF abstract, Liberty timing views at SS and FF,
-the netlist, its parasitics and the SDC of each mode. These notes give what you need when you place it in
-the tile. The ports and registers are specified in the UPC engine interface document.
+``upc`` is one flat hard macro of 767.448 by 129.600 um on ASAP7, with sixteen SRAMs in a row across its
+middle. It is delivered with its GDS, a LEF abstract, Liberty timing models at SS and FF, the routed
+netlist, its parasitics and the SDC of each mode. These notes tell you how to place, connect, clock, reset,
+power and time it in the tile. The ports and registers themselves are specified in the UPC engine interface
+document.
 
-Placement in the tile
----------------------
+The figures come from two runs, and each table names the one it comes from:
 
-The block is a strip of about 765 by 127 um whose long edges follow the tile's pitch. The row input pins sit
-on the north edge over the center column, facing the expert array. The output stream pins sit on the south
-edge under the center column, facing the vector unit. Clocks, resets, APB and scan pins are on the west
-edge. Keep the wires from the expert array to the north pins short, because the row input has only the
-340 ps input delay of its budget outside the block.
+* "Sign-off, build H" is the whole sign-off run on build H of the third pass (run record "Third pass",
+  section "Sign-off of build H"). Timing, clock arrival, power and IR drop come from it.
+* "Views, build E" are the views that ``make views`` wrote from build E, the final layout of the second
+  pass (run record "Second pass"), on branch ``views`` (commits ``4fc883b`` to ``c4c903f``). Pins, layers,
+  obstructions and scan chains come from them.
 
-.. list-table:: Pins by edge
+``make note-figures`` prints the figures that these notes take from a sign-off run and a set of views
+(section Hand-off views), and its output for these two runs is kept in the excerpts folder of the run
+records. When the final layout changes, the figures are taken again from its own runs.
+
+Placement and pins
+------------------
+
+The block is a strip whose long edges follow the tile's pitch. The row input pins sit on the north edge over
+the center column, facing the expert array, and the output stream pins sit on the south edge under it, facing
+the vector unit. Clocks, resets, APB and scan are on the west edge. Each signal pin is a 24 nm wide, 84 nm
+deep shape at the edge, on M5 on the north and south edges and on M4 on the west edge. Positions below are
+the pin centers along the edge, measured from the block's lower left corner. The buses of one edge are
+interleaved over the span that the table gives.
+
+.. list-table:: Pins by edge (views, build E)
    :header-rows: 1
 
-   * - Edge
+   * - Edge and layer
      - Pins
-   * - North
-     - ``in_valid``, ``in_ready``, ``in_data``, ``in_token``, ``in_chunk``, ``in_gate``, ``in_end``
-   * - South
-     - ``out_valid``, ``out_ready``, ``out_data``, ``out_token``, ``out_chunk``, ``out_end``
-   * - West
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Count
+     - Position along the edge
+   * - North, M5
+     - ``in_data``
+     - 256
+     - x = 347.436 to 420.300 um
+   * -
+     - ``in_chunk``
+     - 3
+     - x = 347.148 to 347.340 um
+   * -
+     - ``in_end``, ``in_ready``, ``in_token``, ``in_valid``
+     - 10
+     - x = 355.020 to 355.980 um
+   * -
+     - ``in_gate``
+     - 16
+     - x = 387.660 to 395.628 um
+   * - South, M5
+     - ``out_data``
+     - 256
+     - x = 347.436 to 420.300 um
+   * -
+     - ``out_chunk``
+     - 3
+     - x = 347.148 to 347.340 um
+   * -
+     - ``out_end``, ``out_ready``, ``out_token``, ``out_valid``
+     - 10
+     - x = 357.132 to 358.092 um
+   * - West, M4
+     - ``apb_addr``, ``apb_rdata``, ``apb_wdata``, ``apb_sel``, ``apb_enable``, ``apb_write``,
+       ``apb_ready``, ``apb_slverr``
+     - 81
+     - y = 0.780 to 21.612 um
+   * -
+     - ``rst_n``, ``presetn``, ``clk``, ``pclk``
+     - 4
+     - y = 10.764, 14.796, 15.660 and 15.756 um
+   * -
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 65
+     - y = 107.820 to 128.748 um
 
-Signals are routed on M1 to M7 inside the block. M8 and M9 carry only the block's power grid, and its supply
-pins are on M9, so the tile's grid connects from above.
+The abstract obstructs every metal layer from M1 to M9 over the whole block, with no cut-outs, so the tile
+cannot route across the block below M9 and reaches each signal pin from outside the edge on the pin's own
+layer. Note that every pin lies under the obstruction of its own layer. A router that will not connect to a
+pin under an obstruction needs cut-outs, which this abstract does not have. Keep the wires from the expert
+array to the north pins short, because the row input has only its input delay (section Port budgets) for
+the whole trip outside the block.
 
-Clocks and resets
------------------
+Clocks
+------
 
-Drive ``clk`` at 847 ps and ``pclk`` at 10 ns, each from a buffer no weaker than ``BUFx4_ASAP7_75t_R``. The
-port budgets count from the mean clock arrival at the block's registers, so balance the tile's tree to the
-insertion delay that the Liberty views give. ``rst_n`` and ``presetn`` are asynchronous and are
-synchronized inside, so they need no timing relation to their clocks. Both clocks must run while their
-reset is low.
+``clk`` and ``pclk`` are asynchronous to each other. The block's own trees run from the pins on the west
+edge to its registers, and the time that they take is what you balance the tile's tree against. Sign-off
+measures it as the mean clock arrival at the block's registers, midway between early and late, and the port
+budgets count from it.
 
-Timing budgets
---------------
+.. list-table:: Clocks (sign-off, build H; arrival in functional mode)
+   :header-rows: 1
 
-.. list-table::
+   * - Clock
+     - Period
+     - Driver assumed at the pin
+     - Mean arrival at SS
+     - at TT
+     - at FF
+   * - ``clk``
+     - 847 ps, 10 ns in scan shift
+     - ``BUFx4_ASAP7_75t_R``
+     - 556.7 ps
+     - 433.2 ps
+     - 363.1 ps
+   * - ``pclk``
+     - 10 ns
+     - ``BUFx4_ASAP7_75t_R``
+     - 172.8 ps
+     - 129.0 ps
+     - 105.0 ps
+
+Drive each clock pin from a buffer no weaker than the one in the table. The registers behind the ports are
+clocked within 31.5 ps of the mean arrival of ``clk`` at SS and 25.7 ps at FF, and the worst clock pin slew
+at TT is 37.8 ps. The Liberty models carry the insertion delay of their own build's tree as clock tree path
+arcs on ``clk`` and ``pclk``, so a tool that balances against the models uses the figures of the views it
+reads.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the block's registers. An input delay is the time that the
+tile takes, from that arrival, to bring a signal to the pin. An output delay is the time that the tile needs
+from the pin to its capturing register, setup included, before the next such arrival. In the written SDC
+each delay is given against the register whose clock arrives nearest the mean (``-reference_pin``).
+
+.. list-table:: Port budgets in functional mode (sign-off, build H, as it read the SDC)
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Input delay, max and min
+     - Output delay, max and min
      - Load
    * - ``in_*``
      - ``clk``
-     - 340 ps
-     - 340 ps
+     - 340 ps, 0
+     - 340 ps, 0 (``in_ready``)
      - 4 fF
    * - ``out_*``
      - ``clk``
-     - 380 ps
-     - 380 ps
+     - 380 ps, 0 (``out_ready``)
+     - 380 ps, 0
      - 8 fF
    * - ``apb_*``
      - ``pclk``
-     - 5 ns
-     - 5 ns
+     - 5 ns, 0
+     - 5 ns, 0
      - 4 fF
+   * - ``scan_in[30:0]``, ``scan_out[30:0]``
+     - ``clk``
+     - 0, 0, hold only
+     - 0, 0, hold only
+     - 4 fF
+   * - ``scan_in[31]``, ``scan_out[31]``
+     - ``pclk``
+     - 0, 0, hold only
+     - 0, 0, hold only
+     - 4 fF
+   * - ``rst_n``, ``presetn``
+     - own domain
+     - at most 847 ps from the pin, no hold
+     -
+     -
 
-``out_ready`` drives the output register's load enable directly, so it has 442 ps inside the block after
-its input delay and the uncertainty. Every other input is registered before it is used.
+Every input is taken to be driven by ``BUFx2_ASAP7_75t_R``. ``apb_addr[1:0]`` have no budget, because the
+registers are word aligned and those bits are not read. ``scan_en`` has no budget either, since each mode
+holds it at its own constant value. Every input is registered before it is used, except ``out_ready``, which
+drives the output register's load and the output buffer's pop directly, so it has 442 ps inside the block
+after its input delay and the setup uncertainty of 25 ps.
+
+Hold across the boundary
+------------------------
+
+When you time the tile flat with the block's netlist and SPEF, the boundary paths keep their hold only if the
+tile's side is no earlier than the block assumed. The block's budgets give a minimum delay of 0 at every
+port, so data may reach an input pin from the mean clock arrival on, and an outside register may need a
+block output to hold until that arrival.
+
+.. list-table:: Hold slack of the boundary paths at FF (sign-off, build H)
+   :header-rows: 1
+
+   * - Paths
+     - Worst hold slack
+     - Where
+   * - From any input pin
+     - 5.9 ps
+     - ``apb_sel`` to ``u_apb.u_bus.busy``, the block's worst hold
+   * - To ``out_*``
+     - 49.9 ps
+     - ``out_data[43]``
+   * - To ``in_ready``
+     - 114.4 ps
+     - ``in_ready``
+   * - To ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - 53.5 ps
+     - ``apb_rdata[25]``
+   * - To ``scan_out``
+     - 87.5 ps
+     - ``scan_out[1]``
+
+The slacks include the block's hold uncertainty of 8 ps. Leave this margin on the tile's side at FF, where it
+is smallest:
+
+* At an input, the data from a launching register of the tile may arrive at most 5.9 ps before the block's
+  mean clock arrival. The tile's minimum delay from that register's clock to the pin must therefore cover
+  how far its clock leads the block's mean arrival, less 5.9 ps.
+* At an output, a capturing register of the tile may be clocked after the block's mean arrival by at most
+  the slack in the table less its own hold time.
+
+Resets
+------
+
+Each domain has its own active low reset, asynchronous at the pin and synchronized inside by three
+registers. Because every register inside resets synchronously, the clock of a domain must run while its
+reset is low. The reset pins are timed only by the bound in the port budgets, from the pin to the first
+stage of their synchronizer.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Held low for at least
+     - After release
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles
+     - The registers return to their reset values and the configuration is sent to the ``clk`` domain. An
+       access that starts right after the release completes with wait states for about three ``pclk``
+       cycles.
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - The engine writes zero to every word (256 cycles) and asks the ``pclk`` domain for the configuration.
+       ``in_ready`` rises once the configuration has arrived.
+
+Release ``presetn`` no later than ``rst_n``, as the bench does at start-up (``presetn`` two ``pclk``
+cycles ahead of ``rst_n``). The interface allows either order, because the ``clk`` domain waits for its
+configuration in any case, and the bench resets each domain alone while the other runs. A start-up that
+releases ``rst_n`` first is not run by the bench.
+
+APB map
+-------
+
+The APB port follows APB3 on ``pclk``. ``apb_addr`` is a byte address whose bits 1 and 0 are ignored. Accesses
+to CONTROL, TOKEN_COUNT and STATUS complete in the first access cycle, and counter reads take wait states
+while the ``clk`` domain answers.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+   * - 0x000
+     - CONTROL
+     - RW
+     - 0x1
+   * - 0x004
+     - TOKEN_COUNT
+     - RW
+     - 0x80
+   * - 0x008
+     - STATUS
+     - RO
+     - status of the ``clk`` domain
+   * - 0x010
+     - BEATS_IN
+     - RO
+     - 0
+   * - 0x014
+     - BEATS_OUT
+     - RO
+     - 0
+   * - 0x018
+     - TILES_IN
+     - RO
+     - 0
+   * - 0x01C
+     - TILES_OUT
+     - RO
+     - 0
+   * - 0x020
+     - HOLD_CYCLES
+     - RO
+     - 0
+   * - 0x024
+     - FORWARDS
+     - RO
+     - 0
+
+Any other offset, and a write to a read-only register, completes with ``apb_slverr`` and reads zero. The
+fields and their timing are given in the interface document, section APB.
 
 Scan
 ----
 
-The block has 32 scan chains, each in one clock domain: chains 0 to 30 on ``clk`` and chain 31 on ``pclk``.
-Shift with ``scan_en`` high and both clocks at 10 ns. The flops are ``SDFH`` scan flops, which have only an
-inverted output, so a chain inverts the data once per flop. ``scan_en`` also opens every clock gate and
-turns off the SRAMs.
+The block has 32 scan chains, each in one clock domain and one region. Shift with ``scan_en`` high and both
+clocks at 10 ns, and hold ``scan_en`` low in functional mode. The scan flops are ``SDFH`` flops, which have
+only an inverted output, so a chain inverts the data once per flop. ``scan_en`` also opens every clock gate
+and turns off the SRAMs, so a shift never writes an SRAM.
+
+.. list-table:: Scan chains (views, build E)
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Region
+     - Flops per chain
+   * - 0 to 15
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - two in each bank
+     - 519 or 520
+   * - 16 to 30
+     - ``scan_in[30:16]``, ``scan_out[30:16]``
+     - ``clk``
+     - center
+     - 618 or 619
+   * - 31
+     - ``scan_in[31]``, ``scan_out[31]``
+     - ``pclk``
+     - ``pclk`` registers
+     - 78
+
+A load therefore takes 619 shift cycles. In scan shift mode (``upc_shift.sdc``) the tester drives and
+samples every port with 3 ns of the 10 ns cycle on each side, scan ports included. Note that each
+``scan_out`` bit toggles with the last flop of its chain in functional mode too, and carries nothing you
+should use there.
 
 Power
 -----
 
-The SRAM abstract carries no power figure, so the power analysis assumes 5 mW for each of the sixteen
-macros. The block's static drop is held to 3% of the supply per rail, and the drop of the tile's grid adds
-to it.
+The supply pins are on M9, so the tile's grid connects from above. Each rail has 36 straps on M9 that run
+from the south edge to the north edge, 1.6 um wide at a pitch of 21.6 um, the first ``VSS`` strap at
+x = 4.28 um and the first ``VDD`` strap at x = 7.48 um (views, build E). Each rail also has six pin shapes
+on M8 at the west edge and six at the east edge. M8 and M9 carry only the grid.
+
+The block takes 191.5 mW at TT (0.7 V) on the long workload (``test=workload``, 8.80 us in functional mode),
+about 274 mA on each rail (sign-off, build H). Of this, 133.2 mW is the SRAMs, 32.9 mW combinational
+logic, 16.8 mW registers and 8.7 mW the clock trees. The SRAM figure rests only on what the macro's Liberty
+and the sign-off configuration (5 mW per macro) state, so power and IR drop are estimates. Glitch power is
+left out, because the activity comes from a simulation without cell delays.
+
+.. list-table:: Static IR drop at TT, with ideal supplies at the M9 pins (sign-off, build H)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop inside the block
+     - Left for the tile's grid within 3%
+   * - ``VDD``
+     - 1.00% (6.99 mV)
+     - 2.00% (14.0 mV)
+   * - ``VSS``
+     - 1.04% (7.28 mV)
+     - 1.96% (13.7 mV)
+
+The specification allows the block 3% per rail. Sign-off feeds each rail over its 108 M9 pin shapes at the
+full supply, so the drop of the tile's grid up to those pins adds to the figures above. If the block's
+cells are to stay within 3% in the tile, the tile's grid may drop no more than the last column at the
+block's M9 straps.
 
 Hand-off views
 --------------
 
-The views of the block are written from the final database into ``build/upc/views/`` by ``make views``. The
-command runs the layout flow up to the final database and the GDS where they are out of date, and writes the
-views again only when the database, the view scripts or the constraints have changed in content. It prints
-each view with its size, and it fails when a view is missing or empty.
+``make views UPC_BUILD=build/NAME`` writes the views from the final layout in that build folder
+(``final.odb`` and ``final.gds``, which ``make final gds`` writes) into ``build/views/NAME``, or into the
+folder that ``VIEWS_DIR`` names. It never writes into the build folder and never runs the flow, so it can
+write the views of a build that is not yours. It writes the views again only when the final layout, the view
+scripts or the constraints have changed in content. It prints each view with its size and fails when a view
+is missing or empty. Each corner's timing model is written in a layout session of its own.
+
+The LEF abstract is then read back by the LEF check (``scripts/check_lef.py``), which reports the size, the
+pins by edge and layer, the supply straps and the obstructed layers, and writes them to ``upc_lef.json``
+beside the views. It fails when a row input pin is not on the north edge, an output stream pin not on the
+south edge, a clock, reset, APB or scan pin not on the west edge, or when M1 to M7 are not obstructed over
+the whole block (cut-outs within 0.5 um of a pin are allowed). ``make note-figures NOTE_RUN=FOLDER`` then
+prints the figures of these notes from a whole sign-off run and that summary, and fails on a missing section.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - View
      - File
-     - Contents
+     - How it is made
+     - Corner and mode
+     - What it leaves out
    * - GDS
      - ``upc.gds``
-     - Layout with the standard cells merged from the kit, and each SRAM as the shapes of its LEF, because
-       the kit has no layout for ``fakeram7_256x256``
+     - The final GDS, streamed from the final DEF with the kit's cells merged
+     - Layout only
+     - The SRAMs' layout. Each ``fakeram7_256x256`` is the shapes of its LEF, because the kit has no
+       layout for it
    * - LEF abstract
      - ``upc.lef``
-     - Outline, pins and the obstructions of every layer in use
+     - The layout tool's abstract writer, with each layer in use obstructed whole, checked against the
+       block's ports and size and by the LEF check
+     - Layout only
+     - Pin cut-outs, antenna figures and the block's inner shapes
    * - Liberty
      - ``upc_ss.lib``, ``upc_ff.lib``
-     - Timing model of cell ``upc`` in libraries ``upc_ss`` and ``upc_ff``, functional mode
+     - Timing model of cell ``upc`` (libraries ``upc_ss`` and ``upc_ff``), each in a session with only its
+       own corner's libraries, on that session's extraction, from the functional SDC without its
+       ``set_driving_cell`` lines, and read back against the ports
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional mode
+     - Scan shift, the input drivers, exceptions given with ``-to`` or ``-through``, and TT. Paths through
+       an SRAM are estimates
    * - Netlist
      - ``upc.v``
-     - Routed netlist without the tap, filler and decap cells
+     - The routed netlist of the final database, with the scan chains stitched
+     - All modes
+     - Tap, filler and decap cells, and the supply connections
    * - SPEF
      - ``upc_ss.spef``, ``upc_ff.spef``
-     - Parasitics extracted from the routed wires
+     - Extraction of the routed wires with the kit's rules, in each corner's session
+     - Named by corner, for use with that corner's libraries
+     - An RC corner of their own. The kit has one set of rules, so the two files differ only in a few
+       hundred values in the sixth digit
    * - SDC
      - ``upc_func.sdc``, ``upc_shift.sdc``
-     - Constraints of each mode as the timer has read them, with the port budgets resolved against the
-       block's own clock tree
+     - The block's constraints of each mode as the timer read them, with the port budgets resolved against
+       registers of the block's tree
+     - Functional and scan shift
+     - Nothing of the block's own. They name the block's inner registers, so they serve only with its
+       netlist
 
-Each Liberty view is written in a layout session that has only its own corner loaded, because a model
-written with both corners loaded takes the slow clock-to-output at the fast corner too and hides hold
-misses at the top. The models are written from the functional SDC without its ``set_driving_cell`` lines,
-so no arc contains the delay of a port driver and the tile's own drivers are timed as they are. The clock
-pins carry the insertion delay of the block's tree as clock tree path arcs, which you balance the tile's
-tree against.
+In the views of build E each timing model session timed the block on its own extraction at setup +7.0 ps
+and hold +25.8 ps at SS, and at setup +194.5 ps and hold +9.8 ps at FF. The LEF check found 706 pins (704
+signal pins and the two rails) of 767.448 by 129.600 um, 285 on the north edge, 269 on the south edge and
+150 on the west edge, and M1 to M9 obstructed over the whole block.
 
 Note the following limits of the views:
 
@@ -132,9 +444,10 @@ Note the following limits of the views:
   scan input while ``scan_en`` is 0. Do not take the models' setup figures for the scan ports as
   constraints, and time the scan shift mode of the tile with the block's netlist, ``upc_shift.sdc`` and
   the SPEF.
-* The model leaves out exceptions that are given with ``-to``, such as the setup false paths to
-  ``scan_out``, so it still has setup arcs from ``clk`` and ``pclk`` to the scan outputs. The tile's
+* The models leave out exceptions that are given with ``-to``, such as the setup false paths to
+  ``scan_out``, so they still have setup arcs from ``clk`` and ``pclk`` to the scan outputs. The tile's
   functional constraints must leave their setup untimed, as the block's own do.
-* The kit has one set of extraction rules, so both SPEF files contain nearly the same parasitics (a few
-  hundred values differ in the sixth digit). They are named by corner so that each can be read with its own
-  libraries.
+* The SRAM's timing views are typical only and serve every corner, so every figure on a path through an
+  SRAM, in the models and in flat timing alike, is an estimate.
+* The models are written without the input drivers so that the tile's own drivers are timed as they are.
+  The tile's constraints must therefore drive the block's inputs themselves.
