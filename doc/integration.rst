@@ -79,11 +79,11 @@ interleaved over the span that the table gives.
      - y = 107.820 to 128.748 um
 
 The abstract obstructs every metal layer from M1 to M9 over the whole block, with no cut-outs, so the tile
-cannot route across the block on any layer up to M9 and reaches each signal pin from outside the edge on the pin's own
-layer. Note that every pin lies under the obstruction of its own layer. A router that will not connect to a
-pin under an obstruction needs cut-outs, which this abstract does not have. Keep the wires from the expert
-array to the north pins short, because the row input has only its input delay (section Port budgets) for
-the whole trip outside the block.
+cannot route across the block on any layer up to M9 and reaches each signal pin from outside the edge on the
+pin's own layer. Note that every pin lies under the obstruction of its own layer. A router that will not
+connect to a pin under an obstruction needs cut-outs, which this abstract does not have. Keep the wires from
+the expert array to the north pins short, because the row input has only its input delay (section Port
+budgets) for the whole trip outside the block.
 
 Clocks
 ------
