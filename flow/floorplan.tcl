@@ -142,8 +142,9 @@ foreach inst [$block getInsts] {
 
 # Find the gates of a read chain stage
 # They are the loads of the stage's select register, through the buffers and
-# inverters of the select net, and each one's bit is that of the read
-# register on its other input.
+# inverters of the select net. Each one's bit is that of the read register
+# on its other input, and the cells from that register to the gate are
+# returned with it.
 proc stage_gates {block flop_name} {
   set flop ""
   foreach inst [$block getInsts] {
@@ -167,20 +168,32 @@ proc stage_gates {block flop_name} {
       }
     }
   }
-  set bits {}
+  set stages {}
   foreach gate [dict keys $gates] {
-    set bit ""
+    set found ""
     foreach iterm [$gate getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] in $select_nets} continue
-      set source [data_source $iterm]
-      if {$source ne "" && [regexp {read_data\\?\[(\d+)\\?\]} [[$source getInst] getName] -> bit]} break
+      set path {}
+      while {[$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        lappend path $source
+        if {[regexp {read_data\\?\[(\d+)\\?\]} [$source getName] -> bit]} {
+          set found [list $bit $path]
+          break
+        }
+        if {![regexp {^(INV|BUF)} [[$source getMaster] getName]]} break
+        set iterm [$source findITerm A]
+      }
+      if {$found ne ""} break
     }
-    if {$bit eq ""} {
+    if {$found eq ""} {
       error "floorplan: no read register behind [$gate getName] of $flop_name"
     }
-    dict set bits $gate $bit
+    dict set stages $gate $found
   }
-  return $bits
+  return $stages
 }
 
 proc add_region {block name x0 y0 x1 y1 cells} {
@@ -196,8 +209,8 @@ proc add_region {block name x0 y0 x1 y1 cells} {
 
 # Read pins by group
 # A half's read pins stand on its inner edge from the bottom of the macro up,
-# at the same height in both halves and in every bank. Groups of 32 bits
-# give each group a band of its own.
+# at the same height in both halves and in every bank. Each group of 32 bits
+# gets a band of its own.
 set half_bits 256
 set group_bits 32
 set groups [expr {$half_bits / $group_bits}]
@@ -205,52 +218,60 @@ set group_y {}
 for {set group 0} {$group < $groups} {incr group} {
   set first [[$sram_master findMTerm "rd_out\[[expr {$group * $group_bits}]\]"] getBBox]
   set last [[$sram_master findMTerm "rd_out\[[expr {($group + 1) * $group_bits - 1}]\]"] getBBox]
-  lappend group_y [expr {$row_y + [$first yMin] / double($dbu)}] [expr {$row_y + [$last yMax] / double($dbu)}]
+  lappend group_y [expr {$row_y + [$first yMin] / double($dbu) - 0.3}] [expr {$row_y + [$last yMax] / double($dbu) + 0.3}]
 }
+set read_top [lindex $group_y end]
 
 # Place the stages by band
-# A bank's accumulate stage stands in its channel beside the read pins of its
-# bits, where its hops cross over the macros on M6. Its drain stage stands in
-# the south strip under its channel, group 0 next to the row, where its hops
-# run along the strip.
+# A group's read registers and accumulate gates stand in the channel beside
+# its read pins, where the accumulate hops cross over the macros on M6. Its
+# drain gates stand in the south strip under the channel, group 0 next to
+# the row, where the drain hops run along the strip. The regions split the
+# column without overlap, and the bank's other cells keep the channel above
+# the read pins.
 set strip_top [expr {$row_y - $keepout}]
 set strip_band [expr {($strip_top - $margin) / $groups}]
-set drain_reach 10.0
-set staged {}
 dict for {bank prefix} $bank_prefixes {
   set slot [lsearch $bank_slots $bank]
   set x [expr {$margin + $slot * $bank_width + ($slot >= 4 ? $center_width : 0) + $sram_width}]
+  set staged {}
   foreach chain {accumulate drain} {
     set members {}
-    dict for {gate bit} [stage_gates $block ${prefix}select_$chain] {
-      dict lappend members [expr {($bit % $half_bits) / $group_bits}] $gate
-      dict set staged [$gate getName] 1
+    dict for {gate found} [stage_gates $block ${prefix}select_$chain] {
+      lassign $found bit path
+      set group [expr {($bit % $half_bits) / $group_bits}]
+      set cells [expr {$chain eq "accumulate" ? [list $gate {*}$path] : [list $gate]}]
+      foreach cell $cells {
+        if {![dict exists $staged [$cell getName]]} {
+          dict lappend members $group $cell
+          dict set staged [$cell getName] 1
+        }
+      }
     }
     for {set group 0} {$group < $groups} {incr group} {
       set cells [expr {[dict exists $members $group] ? [dict get $members $group] : {}}]
-      if {[llength $cells] != 2 * $group_bits} {
-        error "floorplan: bank $bank $chain group $group has [llength $cells] gates, expected [expr {2 * $group_bits}]"
+      if {[llength $cells] < 2 * $group_bits} {
+        error "floorplan: bank $bank $chain group $group has [llength $cells] cells"
       }
       if {$chain eq "accumulate"} {
         lassign [lrange $group_y [expr {2 * $group}] [expr {2 * $group + 1}]] y0 y1
-        add_region $block bank${bank}_$chain$group $x [expr {$y0 - 0.3}] [expr {$x + $channel_width}] [expr {$y1 + 0.3}] $cells
       } else {
         set y1 [expr {$strip_top - $group * $strip_band}]
-        add_region $block bank${bank}_$chain$group [expr {$x - $drain_reach}] [expr {$y1 - $strip_band}] \
-          [expr {$x + $channel_width + $drain_reach}] $y1 $cells
+        set y0 [expr {$y1 - $strip_band}]
       }
+      add_region $block bank${bank}_${chain}$group $x $y0 [expr {$x + $channel_width}] $y1 $cells
     }
   }
 
-  # Hold the rest of the bank to its channel
+  # Hold the rest of the bank above the read pins
   set cells {}
   foreach inst [$block getInsts] {
     if {[string first $prefix [$inst getName]] == 0 && ![[$inst getMaster] isBlock] && ![dict exists $staged [$inst getName]]} {
       lappend cells $inst
     }
   }
-  add_region $block bank$bank $x $margin [expr {$x + $channel_width}] [expr {$margin + $core_height}] $cells
-  puts "floorplan: bank$bank holds [llength $cells] cells in its channel and 2 x [expr {$groups * 2 * $group_bits}] read chain gates in bands"
+  add_region $block bank$bank $x $read_top [expr {$x + $channel_width}] [expr {$margin + $core_height}] $cells
+  puts "floorplan: bank$bank holds [llength $cells] cells above its read pins and [dict size $staged] in bands"
 }
 
 # Save
