@@ -239,7 +239,7 @@ report_worst_slack -min
 # scan_en is free during hold repair, so that the shift paths between
 # neighbouring scan flops get their padding too. The margins cover the step
 # from estimated to extracted wires.
-repair_design -max_wire_length $place_max_wire_um
+repair_design -max_wire_length $max_wire_um
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10

@@ -248,6 +248,17 @@ dict for {bank prefix} $bank_prefixes {
         }
       }
     }
+    # Keep the read clock gate in the middle of the read registers that it
+    # clocks. Above the read pins, with the rest of the bank, it sat 85 um
+    # from them, and their tree ran up to 186 um across the column.
+    if {$chain eq "accumulate"} {
+      set gate [$block findInst ${prefix}u_read_gate.u_cell]
+      if {$gate eq "NULL"} {
+        error "floorplan: no read clock gate in bank $bank"
+      }
+      dict lappend members [expr {$groups / 2}] $gate
+      dict set staged [$gate getName] 1
+    }
     for {set group 0} {$group < $groups} {incr group} {
       set cells [expr {[dict exists $members $group] ? [dict get $members $group] : {}}]
       if {[llength $cells] < 2 * $group_bits} {

@@ -30,7 +30,7 @@ unset_case_analysis [get_ports scan_en]
 # block shows a driver, and the load that an output drives, do not depend on
 # the logic behind the pin.
 buffer_ports -inputs -outputs
-repair_design -max_wire_length $place_max_wire_um
+repair_design -max_wire_length $max_wire_um
 repair_timing -setup -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
 

@@ -41,12 +41,14 @@ set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 # The specification allows 150 um of routed wire from a driver to its
 # farthest load. Repair spaces repeaters on placement estimates, and the
 # routes of the first pass ran up to 45% longer than those (218 um on nets
-# that repair had left at 150 um), so repair on global and detailed routes
-# aims at 100 um. Placement and the tree aim at 80 um, and setup repair there
-# keeps those repeaters. Repair at 60 um on global routes split bent routes
-# again each round and lost 311 ps (run record "Third pass").
+# that repair had left at 150 um), so repair aims at 100 um, and setup
+# repair at placement and after the tree keeps those repeaters. The read
+# chains cross the macro row in hops of about 87 um, with no rows under the
+# macros for a repeater halfway. Repair at 80 um put the accumulate hops'
+# repeaters in the strips and lost 1.36 ns after the tree, and repair at 60 um
+# on global routes split bent routes again each round and lost 311 ps (run
+# records "Third pass" and "Bands across the macro row").
 set max_wire_um 100
-set place_max_wire_um 80
 
 # Tool settings
 # A stage calls these hooks where the layout tool has options of its own.
