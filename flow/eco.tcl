@@ -102,9 +102,57 @@ recover_vt $block $vt_limit_percent $vt_setup_margin
 # The specification allows 150 um of routed wire between drivers. Splitting
 # every routed net over the limit by a buffer halfway took setup on
 # extracted wires from +7.1 to -34.1 ps on the second pass (run record
-# "Second pass"), so the ECO only counts them; the nets that stay over the
-# limit are listed.
+# "Second pass"), so only the nets whose routed path from the driver to the
+# farthest load passes the limit are cut, at the middle of that path, and
+# the slack at each cut is reported before and after.
 set wire_limit_um 150.0
+set cut_lef [concat $platform/lef/asap7_tech_1x_201209.lef \
+  [lmap flavor {R L SL} {string cat $platform/lef/asap7sc7p5t_28_ $flavor _1x_220121a.lef}] \
+  $platform/lef/fakeram7_256x256.lef]
+exec python3 flow/long_net_cuts.py --def $results/route.def --lef {*}$cut_lef --limit $wire_limit_um \
+  > $results/eco_cuts.txt 2>@ stdout
+set cuts {}
+set cut_file [open $results/eco_cuts.txt]
+foreach line [split [read $cut_file] \n] {
+  if {[llength $line]} {
+    lappend cuts $line
+  }
+}
+close $cut_file
+
+proc driver_slack {net_name} {
+  set pins [get_pins -quiet -of_objects [get_nets -quiet $net_name] -filter "direction == output"]
+  if {[llength $pins] != 1} {
+    return "none"
+  }
+  return [format %.1f [get_property $pins slack_max]]
+}
+
+# Put a buffer at each cut and move the loads beyond it
+proc cut_nets {block cuts} {
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set index 0
+  foreach cut $cuts {
+    set loads [lassign $cut net_name length x y]
+    set net [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block $master wire_cut$index]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block wire_cut${index}_output]
+    foreach load $loads {
+      set split [string last / $load]
+      set inst [$block findInst [string range $load 0 [expr {$split - 1}]]]
+      set iterm [$inst findITerm [string range $load [expr {$split + 1}] end]]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    puts "eco: cut $net_name ($length um) at [format {%.1f %.1f} $x $y], [llength $loads] loads moved, slack [driver_slack $net_name] ps"
+    incr index
+  }
+}
 
 proc long_routed_nets {limit_um} {
   set block [ord::get_db_block]
@@ -123,7 +171,7 @@ proc long_routed_nets {limit_um} {
 # Fillers leave the rows first, and only new and resized cells move. The
 # wires of every net whose pins changed or moved are removed, and the router
 # connects them again around the wires that stand.
-proc eco_round {block round {repair 1}} {
+proc eco_round {block round {repair 1} {cuts {}}} {
   global max_wire_um
   set before {}
   foreach inst [$block getInsts] {
@@ -131,6 +179,7 @@ proc eco_round {block round {repair 1}} {
   }
   remove_fillers
   global_route -start_incremental
+  cut_nets $block $cuts
   # Slew and load keep a margin of 10% below their limits, which sign-off's
   # extraction reads a little higher than the router's.
   if {$repair} {
@@ -183,7 +232,11 @@ proc eco_round {block round {repair 1}} {
 
 # One round of repair after the threshold voltage recovery, then the repair
 # on extracted wires.
-eco_round $block 1
+eco_round $block 1 1 $cuts
+extract_parasitics -for_timing -ext_model_file $rules
+for {set index 0} {$index < [llength $cuts]} {incr index} {
+  puts "eco: cut [lindex $cuts $index 0] slack [driver_slack [lindex $cuts $index 0]] ps before the buffer, [driver_slack wire_cut${index}_output] ps after it"
+}
 puts "eco: [llength [long_routed_nets $wire_limit_um]] routed nets over $wire_limit_um um of wire left"
 hook_routed_repair $rules
 

@@ -19,7 +19,8 @@ cts_inputs = $(UPC_BUILD)/place.odb flow/setup.tcl flow/clock.tcl flow/clock_por
 cts_version = $(LAYOUT_VERSION)
 route_inputs = $(UPC_BUILD)/cts.odb flow/setup.tcl flow/route.tcl flow/channel_usage.tcl $(LAYOUT_HOOKS) $(FLOW_SDC)
 route_version = $(LAYOUT_VERSION)
-eco_inputs = $(UPC_BUILD)/route.odb flow/setup.tcl flow/eco.tcl $(LAYOUT_HOOKS) $(FLOW_SDC)
+eco_inputs = $(UPC_BUILD)/route.odb flow/setup.tcl flow/eco.tcl flow/long_net_cuts.py scripts/check_wire_length.py \
+  scripts/layout_files.py $(LAYOUT_HOOKS) $(FLOW_SDC)
 eco_version = $(LAYOUT_VERSION)
 final_inputs = $(UPC_BUILD)/$(FINAL_FROM).odb flow/setup.tcl flow/finish.tcl $(FLOW_SDC)
 final_version = $(LAYOUT_VERSION) from $(FINAL_FROM)
@@ -150,14 +151,22 @@ flow-ci: $(UPC_BUILD)/$(FINAL_FROM).odb
 	@grep -q "^flow_ci: PASS" $(UPC_BUILD)/ci_check.log
 
 # Whole sign-off
-# Every stage is rebuilt as far as its inputs changed, sign-off runs whole,
-# and the project's own checks follow. Make fails at the end if any failed.
+# Every stage is rebuilt as far as its inputs changed, then sign-off runs
+# whole and records its figures, beside the project's own checks. Make fails
+# at the end if any failed.
 SIGNOFF_OUT ?= $(BUILD)/signoff/upc.full
-.PHONY: signoff
+SIGNOFF_JOBS ?= 12
+OWN_CHECKS = check-vt check-wire-length check-clock check-scan check-four-state check-latency equiv
+.PHONY: signoff signoff-command signoff-own
 signoff: $(UPC_BUILD)/final.gds $(UPC_BUILD)/final.v
+	$(MAKE) --no-print-directory -j2 --output-sync=line signoff-command signoff-own
+
+signoff-command:
+	signoff run signoff/upc.toml -D layout=$(notdir $(UPC_BUILD)) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)
+
+signoff-own:
 	@status=0; \
-	signoff run signoff/upc.toml --out $(SIGNOFF_OUT) || status=1; \
-	for target in check-vt check-wire-length check-clock check-scan check-four-state check-latency equiv; do \
+	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(UPC_BUILD)/final.def || status=1; \

@@ -75,8 +75,8 @@ def estimated_length(root, points, limit):
     return longest, "tree"
 
 
-def routed_length(design, masters, net_name, driver, loads, wires):
-    """Longest driver-to-load path along the routed wires."""
+def route_graph(design, masters, driver, loads, wires):
+    """Points and steps of a net's routed wires, joined through the pin shapes of its terminals."""
     nodes = set()
     for _, x1, y1, x2, y2 in wires:
         nodes.add((round(x1, 4), round(y1, 4)))
@@ -113,20 +113,26 @@ def routed_length(design, masters, net_name, driver, loads, wires):
                 step = abs(first[0] - second[0]) + abs(first[1] - second[1])
                 graph[first][second] = min(step, graph[first].get(second, step))
                 graph[second][first] = graph[first][second]
+    return nodes, graph
 
-    def attach(terminal):
-        boxes = pin_boxes(design, masters, *terminal)
-        inside = [node for node in nodes
-                  if any(x1 - 0.05 <= node[0] <= x2 + 0.05 and y1 - 0.05 <= node[1] <= y2 + 0.05
-                         for x1, y1, x2, y2 in boxes)]
-        if inside:
-            return inside, 0.0
-        x, y = pin_location(design, masters, *terminal)
-        nearest = min(nodes, key=lambda node: abs(node[0] - x) + abs(node[1] - y))
-        return [nearest], abs(nearest[0] - x) + abs(nearest[1] - y)
 
-    starts, _ = attach(driver)
+def attach(design, masters, nodes, terminal):
+    """Points of the route on a terminal's pin, or the nearest point and the gap to it."""
+    boxes = pin_boxes(design, masters, *terminal)
+    inside = [node for node in nodes
+              if any(x1 - 0.05 <= node[0] <= x2 + 0.05 and y1 - 0.05 <= node[1] <= y2 + 0.05
+                     for x1, y1, x2, y2 in boxes)]
+    if inside:
+        return inside, 0.0
+    x, y = pin_location(design, masters, *terminal)
+    nearest = min(nodes, key=lambda node: abs(node[0] - x) + abs(node[1] - y))
+    return [nearest], abs(nearest[0] - x) + abs(nearest[1] - y)
+
+
+def shortest_paths(graph, starts):
+    """Path length from the driver to every point, and the point before each on its path."""
     reach = {node: 0.0 for node in starts}
+    previous = {}
     heap = [(0.0, node) for node in starts]
     while heap:
         length, node = heapq.heappop(heap)
@@ -135,16 +141,30 @@ def routed_length(design, masters, net_name, driver, loads, wires):
         for other, step in graph[node].items():
             if length + step < reach.get(other, float("inf")):
                 reach[other] = length + step
+                previous[other] = node
                 heapq.heappush(heap, (length + step, other))
+    return reach, previous
 
-    longest = 0.0
+
+def load_ends(design, masters, net_name, nodes, reach, loads):
+    """For each load, its nearest point on the route and the path length to the load."""
+    ends = []
     for load in loads:
-        ends, gap = attach(load)
-        best = min((reach[node] for node in ends if node in reach), default=None)
-        if best is None:
+        points, gap = attach(design, masters, nodes, load)
+        reached = [node for node in points if node in reach]
+        if not reached:
             raise ReadError(f"net {net_name}: load {load[0]}/{load[1]} is not reached by its wires")
-        longest = max(longest, best + gap)
-    return longest
+        end = min(reached, key=lambda node: reach[node])
+        ends.append((load, end, reach[end] + gap))
+    return ends
+
+
+def routed_length(design, masters, net_name, driver, loads, wires):
+    """Longest driver-to-load path along the routed wires."""
+    nodes, graph = route_graph(design, masters, driver, loads, wires)
+    starts, _ = attach(design, masters, nodes, driver)
+    reach, _ = shortest_paths(graph, starts)
+    return max(length for _, _, length in load_ends(design, masters, net_name, nodes, reach, loads))
 
 
 def main():
