@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
@@ -16,35 +17,69 @@ def progress(text):
     print(f"long_net_cuts: {text}", file=sys.stderr, flush=True)
 
 
-def cut_point(design, masters, net_name, driver, loads, wires):
-    """The middle of the routed path to the farthest load, and the loads beyond it."""
+def blocked_areas(path, design, masters, keepout=1.0):
+    """Boxes where the buffer of a cut has no legal site: the macros with their keepout, and the regions."""
+    boxes = []
+    for master, x, y, orient in design["components"].values():
+        if masters.get(master, {}).get("class", "").startswith("BLOCK"):
+            width, height = masters[master]["size"]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append((x - keepout, y - keepout, x + width + keepout, y + height + keepout))
+    units = design["units"]
+    with open(path) as text:
+        inside = False
+        for line in text:
+            if line.startswith("REGIONS"):
+                inside = True
+            elif line.startswith("END REGIONS") or line.startswith("COMPONENTS"):
+                break
+            elif inside:
+                for x1, y1, x2, y2 in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line):
+                    boxes.append((int(x1) / units, int(y1) / units, int(x2) / units, int(y2) / units))
+    return boxes
+
+
+def cut_point(design, masters, blocked, net_name, driver, loads, wires):
+    """The point of the routed path to the farthest load nearest its middle where a buffer can stand,
+    and the loads beyond it."""
     nodes, graph = route_graph(design, masters, driver, loads, wires)
     starts, _ = attach(design, masters, nodes, driver)
     reach, previous = shortest_paths(graph, starts)
     ends = load_ends(design, masters, net_name, nodes, reach, loads)
     _, far_end, length = max(ends, key=lambda entry: entry[2])
 
-    # Walk back from the far end to the step that holds the middle
+    # Sample the path in half-micron steps and keep the free point nearest the middle
     half = reach[far_end] / 2.0
+    best = None
     child = far_end
     parent = previous.get(child)
-    while parent is not None and reach[parent] > half:
+    while parent is not None:
+        step = reach[child] - reach[parent]
+        samples = max(1, int(step / 0.5))
+        for index in range(samples + 1):
+            share = index / samples
+            x = parent[0] + share * (child[0] - parent[0])
+            y = parent[1] + share * (child[1] - parent[1])
+            if any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in blocked):
+                continue
+            distance = abs(reach[parent] + share * step - half)
+            if best is None or distance < best[0]:
+                best = (distance, x, y, child if share > 0 else parent)
         child, parent = parent, previous.get(parent)
-    if parent is None:
-        raise ReadError(f"net {net_name}: no step of the route holds its middle")
-    share = (half - reach[parent]) / (reach[child] - reach[parent])
-    x = parent[0] + share * (child[0] - parent[0])
-    y = parent[1] + share * (child[1] - parent[1])
+    if best is None:
+        return length, None
+    _, x, y, after = best
 
-    # Loads whose path runs through the far side of that step
+    # Loads whose path runs through the point
     beyond = []
     for load, end, _ in ends:
         node = end
-        while node is not None and node != child:
+        while node is not None and node != after:
             node = previous.get(node)
-        if node == child:
+        if node == after:
             beyond.append(load)
-    return length, x, y, beyond
+    return length, (x, y, beyond, best[0])
 
 
 def main():
@@ -58,6 +93,8 @@ def main():
         progress(f"reading {options.def_file}")
         masters = read_lef(options.lef)
         design = read_def(options.def_file, wiring=True)
+        blocked = blocked_areas(options.def_file, design, masters)
+        progress(f"{len(blocked)} macro and region boxes where no cut can stand")
         cuts = 0
         for net_name, net in design["nets"].items():
             if net["use"] != "SIGNAL" or not net["wires"]:
@@ -67,12 +104,19 @@ def main():
                 continue
             if sum(abs(x2 - x1) + abs(y2 - y1) for _, x1, y1, x2, y2 in net["wires"]) <= options.limit:
                 continue
-            length, x, y, beyond = cut_point(design, masters, net_name, drivers[0], loads, net["wires"])
+            length, cut = cut_point(design, masters, blocked, net_name, drivers[0], loads, net["wires"])
             if length <= options.limit:
                 continue
+            if cut is None:
+                progress(f"{net_name} ({length:.1f} um) left whole, its route runs only over macros and regions")
+                continue
+            x, y, beyond, off = cut
             if drivers[0][0] == "PIN" or any(instance == "PIN" for instance, _ in beyond):
                 progress(f"{net_name} ({length:.1f} um) left whole, a port is beyond its middle")
                 continue
+            if off > 0.5:
+                progress(f"{net_name} ({length:.1f} um) cut {off:.1f} um from the middle of its path, "
+                         "the nearest free site")
             print(f"{net_name} {length:.1f} {x:.3f} {y:.3f} " + " ".join(f"{i}/{p}" for i, p in beyond))
             cuts += 1
         progress(f"{cuts} nets to cut")
