@@ -235,7 +235,7 @@ proc eco_round {block round {repair 1} {cuts {}}} {
 eco_round $block 1 1 $cuts
 extract_parasitics -for_timing -ext_model_file $rules
 for {set index 0} {$index < [llength $cuts]} {incr index} {
-  puts "eco: cut [lindex $cuts $index 0] slack [driver_slack [lindex $cuts $index 0]] ps before the buffer, [driver_slack wire_cut${index}_output] ps after it"
+  puts "eco: cut [lindex $cuts $index 0], slack through wire_cut$index after the round [driver_slack wire_cut${index}_output] ps"
 }
 puts "eco: [llength [long_routed_nets $wire_limit_um]] routed nets over $wire_limit_um um of wire left"
 hook_routed_repair $rules
