@@ -109,16 +109,21 @@ set wire_limit_um 150.0
 set cut_lef [concat $platform/lef/asap7_tech_1x_201209.lef \
   [lmap flavor {R L SL} {string cat $platform/lef/asap7sc7p5t_28_ $flavor _1x_220121a.lef}] \
   $platform/lef/fakeram7_256x256.lef]
-exec python3 flow/long_net_cuts.py --def $results/route.def --lef {*}$cut_lef --limit $wire_limit_um \
-  > $results/eco_cuts.txt 2>@ stdout
-set cuts {}
-set cut_file [open $results/eco_cuts.txt]
-foreach line [split [read $cut_file] \n] {
-  if {[llength $line]} {
-    lappend cuts $line
+
+proc find_cuts {def_file cut_file} {
+  global cut_lef wire_limit_um
+  exec python3 flow/long_net_cuts.py --def $def_file --lef {*}$cut_lef --limit $wire_limit_um \
+    > $cut_file 2>@ stdout
+  set cuts {}
+  set stream [open $cut_file]
+  foreach line [split [read $stream] \n] {
+    if {[llength $line]} {
+      lappend cuts $line
+    }
   }
+  close $stream
+  return $cuts
 }
-close $cut_file
 
 proc driver_slack {net_name} {
   set pins [get_pins -quiet -of_objects [get_nets -quiet $net_name] -filter "direction == output"]
@@ -129,11 +134,13 @@ proc driver_slack {net_name} {
 }
 
 # Put a buffer at each cut and move the loads beyond it
+set cut_count 0
 proc cut_nets {block cuts} {
+  global cut_count
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-  set index 0
   foreach cut $cuts {
+    set index $cut_count
     set loads [lassign $cut net_name length x y]
     set net [$block findNet $net_name]
     set buffer [odb::dbInst_create $block $master wire_cut$index]
@@ -149,8 +156,8 @@ proc cut_nets {block cuts} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    puts "eco: cut $net_name ($length um) at [format {%.1f %.1f} $x $y], [llength $loads] loads moved, slack [driver_slack $net_name] ps"
-    incr index
+    puts "eco: wire_cut$index on $net_name ($length um) at [format {%.1f %.1f} $x $y], [llength $loads] loads moved, slack [driver_slack $net_name] ps"
+    incr cut_count
   }
 }
 
@@ -232,17 +239,25 @@ proc eco_round {block round {repair 1} {cuts {}}} {
 
 # One round of repair after the threshold voltage recovery, then the repair
 # on extracted wires.
-eco_round $block 1 1 $cuts
+eco_round $block 1 1 [find_cuts $results/route.def $results/eco_cuts1.txt]
+
+# A second round cuts the nets that the first round's routes made long
+write_def $results/eco_round1.def
+set cuts [find_cuts $results/eco_round1.def $results/eco_cuts2.txt]
+if {[llength $cuts]} {
+  eco_round $block 2 1 $cuts
+}
+file delete $results/eco_round1.def
 extract_parasitics -for_timing -ext_model_file $rules
-for {set index 0} {$index < [llength $cuts]} {incr index} {
-  puts "eco: cut [lindex $cuts $index 0], slack through wire_cut$index after the round [driver_slack wire_cut${index}_output] ps"
+for {set index 0} {$index < $cut_count} {incr index} {
+  puts "eco: slack through wire_cut$index after the cuts [driver_slack wire_cut${index}_output] ps"
 }
 puts "eco: [llength [long_routed_nets $wire_limit_um]] routed nets over $wire_limit_um um of wire left"
 hook_routed_repair $rules
 
 # The repair on extracted wires can leave a cell overlapping when it takes a
 # round back, so one more round legalizes and routes without repair.
-eco_round $block 2 0
+eco_round $block 3 0
 
 # Fill
 filler_placement [concat {*}[lmap flavor {R L SL} {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
