@@ -182,8 +182,11 @@ bank's command, read and write registers. Neighbouring banks stand back to back,
 Above and below the 84 um macro row are strips of (131 - 84) / 2 = 23.5 um.
 
 The first synthesis of the complete RTL gave 9,927 um2 of cells (68,742 cells), so the floorplan script
-derives a core of 765.29 by 127.44 um (6.0:1), strips of 21.7 um and a center column of 73.3 um. Center
-logic that does not fit the narrower column is placed in the strips beside banks 3 and 4.
+derives a core of 765.29 by 127.44 um (6.0:1) and a center column of 73.3 um. The row stands 5.4 um north
+of the middle (y = 28.224 um), which leaves 27.1 um below it for the south strip and 16.3 um above it for
+the north strip. With the row in the middle, the south strip used 76% of its M4 tracks and the north strip
+37% (run record "Third pass"). Center logic that does not fit the narrower column is placed in the strips
+beside banks 3 and 4.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -194,27 +197,34 @@ logic that does not fit the narrower column is placed in the strips beside banks
      - issue register under the north pins, multipliers, adders, forwarding and history, drain rounding
        and output buffer over the south pins
    * - Bank channels, 20 um
-     - command, read and write registers at the macro pins, the bank's read chain stages
-   * - North strip, 23.5 um
+     - read registers, read clock gate and accumulate stage beside the read pins, in eight bands of 32
+       bits; command and write registers above them
+   * - North strip, 16.3 um
      - sum buses and bank commands
-   * - South strip, 23.5 um
-     - drain read chains
+   * - South strip, 27.1 um
+     - drain stages, in eight bands of 32 bits under each channel
    * - West end
      - APB block, reset synchronizers, by their pins
 
-Reads return over a chain of AND-OR stages, one in each bank's channel, so only 512 wires per side reach
-the center. The accumulate chain runs over the macros on M6 and enters each channel from the side, and the
-drain chain runs in the south strip. Sums go out on one 512-bit bus per side in the north strip, which taps
-every bank's write register. Each channel therefore exchanges about 560 wires with the north strip across its 20 um north end. The
-drain chain enters and leaves every channel through its south end, so that end carries about 1,024 wires,
-not 512.
+Reads return over a chain of AND-OR stages, one in each bank, so only 512 wires per side reach the center.
+Each chain has a band of its own, and each group of 32 bits keeps the height of its read pins in every
+bank, so a hop between neighbouring banks is a nearly straight run of about 87 um. The accumulate stage
+stands in the channel beside the read pins, and its hops cross over the macros on M6. The drain stage
+stands in the south strip under the channel, and its hops run along the strip. Sums go out on one 512-bit
+bus per side in the north strip, which taps every bank's write register. Each channel therefore exchanges
+about 560 wires with the north strip across its 20 um north end, and its south end carries the 512 read
+data wires down to the drain stage. With both stages free in the channel, the placement put both at the
+south end, and the strip under banks 2 to 4 carried over 2,000 chain hops. The hops that found no track
+there climbed over the macros, which left 74 to 235 routed nets over the 150 um limit (run records "Third
+pass" and "Bands across the macro row").
 
 The vertical layers give a 20 um channel end 555 tracks on M3 (36 nm pitch), 416 on M5 (48 nm) and 312 on
 M7 (64 nm), 1,283 in all. About 70% of them are usable beside the power straps and vias, about 900, so the
-north end runs at about 62% and the south end at about 114% of the usable tracks by this estimate. The
-first placed run measured 34 to 53% at the north ends and 65 to 85% at the south ends, with no routing
-cell over capacity (run record "First placement at full size", section Channel ends), so the south ends are the tightest place of the floorplan. No hop between channels is longer than 87 um,
-which stays inside the 150 um limit between drivers.
+north end runs at about 62% of the usable tracks by this estimate, and the south end, with the 512 read
+data wires, at about 57%. The first placed run, with the drain chain through the channel ends, measured 34
+to 53% at the north ends and 65 to 85% at the south ends (run record "First placement at full size",
+section Channel ends). No hop between channels is longer than 87 um in a straight line, which leaves room
+within the 150 um limit between drivers for the detours of the routes.
 
 The longest trip is the accumulate read: the bank's read register, four AND-OR stages and the bus into the
 center. At SS, a repeated 350 um bus takes about 260 ps, and the whole trip about 450 ps. After 25 ps of

@@ -44,9 +44,9 @@ RULES = (
     ("clock gate enable buffers", "exact", "name clkgate_enable<N>: the tree builder buffers the "
      "enable and test enable of a clock gate that it copies"),
     ("port buffers", "exact", "name input<N> or output<N> (buffer_ports)"),
-    ("wire length repeaters", "not exact", "name max_length<N> or wire<N> (repair_design); a branch "
-     "that broke the length limit together with slew or load is named max_length, and wire<N> "
-     "splits a long wire for any of the three limits"),
+    ("wire length repeaters", "not exact", "name max_length<N> or wire<N> (repair_design), or "
+     "wire_cut<N> (the ECO's cuts of long routed nets); a branch that broke the length limit together "
+     "with slew or load is named max_length, and wire<N> splits a long wire for any of the three limits"),
     ("slew and load repeaters", "exact", "name load_slew<N>, max_cap<N> or fanout<N> (repair_design) "
      "where the length limit held"),
     ("timing-driven placement buffers", "not exact", "name rebuffer<N> with N below the first port "
@@ -132,7 +132,7 @@ def classify(name, master, synthesized, first_port):
             return "enable"
         if prefix in ("input", "output"):
             return "ports"
-        if prefix in ("max_length", "wire"):
+        if prefix in ("max_length", "wire", "wire_cut"):
             return "wire"
         if prefix in ("load_slew", "max_cap", "fanout"):
             return "slew"
