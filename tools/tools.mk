@@ -63,8 +63,10 @@ define equiv_job
 	  echo "equiv: PASS $(3)"
 endef
 
-.PHONY: equiv
-equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
+# First job: the synthesized netlist against the RTL
+# A pass leaves the hash of the netlist it proved, which the second job
+# needs before it claims anything about the RTL.
+define equiv_synth_steps
 	@echo "equiv: $(EQUIV_SYNTH) against the RTL"
 	@test -d $(EQUIV_STAGES) || { echo "equiv: FAIL no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -74,15 +76,40 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 	@python3 tools/equiv_netlist.py $(EQUIV_SYNTH) $(EQUIV_DIR)/in/net.v
 	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	$(call equiv_job,$(EQUIV_DIR),tools/equiv.yaml,$(EQUIV_SYNTH) is equivalent to the RTL)
-	@if [ "$(EQUIV_NETLIST)" = "$(EQUIV_SYNTH)" ]; then echo "equiv: PASS the last netlist is $(EQUIV_SYNTH)"; fi
-ifneq ($(EQUIV_NETLIST),$(EQUIV_SYNTH))
+	@sha256sum $(EQUIV_SYNTH) > $(EQUIV_DIR)/proved.sha256
+endef
+
+# Second job: the layout netlist against the synthesized one
+# It takes the SRAM boxes from the first job's reference.
+define equiv_layout_steps
 	@echo "equiv: $(EQUIV_NETLIST) against $(EQUIV_SYNTH), without scan_out"
+	@if [ "$(EQUIV_NETLIST)" = "$(EQUIV_SYNTH)" ]; then \
+	  echo "equiv: FAIL no layout netlist, set EQUIV_NETLIST"; exit 1; fi
+	@sha256sum --status -c $(EQUIV_DIR)/proved.sha256 2>/dev/null \
+	  || { echo "equiv: FAIL $(EQUIV_SYNTH) has no proof against the RTL in $(EQUIV_DIR) (make equiv-synth)"; exit 1; }
 	@rm -rf $(EQUIV_LAYOUT_DIR) && mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	@python3 tools/equiv_netlist.py $(EQUIV_SYNTH) $(EQUIV_LAYOUT_DIR)/in/synth.v --internal-port scan_out
 	@python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $(EQUIV_LAYOUT_DIR)/in/net.v --internal-port scan_out
 	@cp $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_LAYOUT_DIR)/in/boxes.v
 	$(call equiv_job,$(EQUIV_LAYOUT_DIR),tools/equiv_layout.yaml,$(EQUIV_NETLIST) is equivalent to $(EQUIV_SYNTH) and so to the RTL)
+endef
+
+.PHONY: equiv equiv-synth equiv-layout
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
+	$(equiv_synth_steps)
+ifeq ($(EQUIV_NETLIST),$(EQUIV_SYNTH))
+	@echo "equiv: PASS the last netlist is $(EQUIV_SYNTH)"
+else
+	$(equiv_layout_steps)
 endif
+
+# The jobs one at a time
+# CI runs the first beside the layout and the second once the ECO is done.
+equiv-synth: $(EQUIV_SYNTH)
+	$(equiv_synth_steps)
+
+equiv-layout: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
+	$(equiv_layout_steps)
 
 # Constraints that matched no object, from a layout log
 define unmatched_constraints
