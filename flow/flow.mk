@@ -43,11 +43,13 @@ gds: $(UPC_BUILD)/final.gds
 
 # Content stamps
 # Each stamp is rewritten only when the hashes of its inputs differ from the
-# ones it holds, so its date moves only with the content.
+# ones it holds, so its date moves only with the content. The new hashes go to
+# a file named by the shell's process, because the makes of CI steps that run
+# side by side check the same stamps.
 $(UPC_BUILD)/%.hash: content-check
 	@mkdir -p $(@D)
-	@{ echo "$($*_version)"; sha256sum $($*_inputs); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.$$$$; { echo "$($*_version)"; sha256sum $($*_inputs); } > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$*: inputs changed"; fi
 
 $(UPC_BUILD)/floorplan.hash: $(UPC_BUILD)/synth.v
 $(UPC_BUILD)/place.hash: $(UPC_BUILD)/floorplan.odb
