@@ -95,6 +95,13 @@ $(UPC_BUILD)/final.odb $(UPC_BUILD)/final.def $(UPC_BUILD)/final.v &: $(UPC_BUIL
 	FINAL_FROM=$(FINAL_FROM) $(call run_layout,flow/finish.tcl,$(UPC_BUILD),$(UPC_BUILD)/final.log)
 	@grep -h "^final:\|^Design area" $(UPC_BUILD)/final.log
 
+# Netlist of the database that the final views come from
+# The same command on the same database as in finish.tcl, so it is final.v
+# byte for byte, without the final database, parasitics and reports.
+$(UPC_BUILD)/$(FINAL_FROM).v: $(UPC_BUILD)/$(FINAL_FROM).odb scripts/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_FILE=$@ $(call run_layout,scripts/write_netlist.tcl,$(UPC_BUILD),$(UPC_BUILD)/$(FINAL_FROM)_netlist.log)
+	@grep -h "^write_netlist:" $(UPC_BUILD)/$(FINAL_FROM)_netlist.log
+
 # GDS
 # The layout is streamed with the platform's layer map, the standard cells
 # merged from the kit's GDS, and the SRAMs kept as black boxes, since the kit
