@@ -132,8 +132,10 @@ check-floorplan: $(FLOORPLAN_DEF)
 	  --lef $(CHECK_LEF)
 
 # Sign-off of constraints and taps on the placed design
+# SIGNOFF_CORES caps the cores that sign-off takes, as CI does beside the router.
 signoff-early: $(UPC_BUILD)/place.def
-	signoff run signoff/upc.toml --early $(UPC_BUILD)/place.def --out $(BUILD)/flow/signoff-early
+	signoff run signoff/upc.toml --early $(UPC_BUILD)/place.def --out $(BUILD)/flow/signoff-early \
+	  $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 # Layout picture
 IMAGE_DEF ?= $(UPC_BUILD)/place.def
