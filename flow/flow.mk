@@ -70,9 +70,15 @@ $(UPC_BUILD)/floorplan.odb $(UPC_BUILD)/floorplan.def &: $(UPC_BUILD)/floorplan.
 	$(call run_layout,flow/floorplan.tcl,$(UPC_BUILD),$(UPC_BUILD)/floorplan.log)
 	@grep -h "^floorplan:\|^scan:" $(UPC_BUILD)/floorplan.log
 
+# Reports of placement
+# LAYOUT_REPORTS=0 leaves out the channel usage report, which runs after the
+# database is written and so cannot change it. It is no stage input for that
+# reason.
+LAYOUT_REPORTS ?= 1
+
 $(UPC_BUILD)/place.odb $(UPC_BUILD)/place.def &: $(UPC_BUILD)/place.hash
 	@echo "place: scan chains, timing-driven placement, repair, legalization"
-	$(call run_layout,flow/place.tcl,$(UPC_BUILD),$(UPC_BUILD)/place.log)
+	LAYOUT_REPORTS=$(LAYOUT_REPORTS) $(call run_layout,flow/place.tcl,$(UPC_BUILD),$(UPC_BUILD)/place.log)
 	@grep -h "^scan:\|^worst slack\|^tns\|^Design area\|^channel ends\|^congestion" $(UPC_BUILD)/place.log
 
 $(UPC_BUILD)/cts.odb $(UPC_BUILD)/cts.def &: $(UPC_BUILD)/cts.hash

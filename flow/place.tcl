@@ -82,4 +82,10 @@ write_def $results/place.def
 write_verilog $results/place.v
 
 # Congestion at the channel ends
-source flow/channel_usage.tcl
+# A report of its own global route after the database is written. CI leaves
+# it out with LAYOUT_REPORTS=0.
+if {![info exists ::env(LAYOUT_REPORTS)] || $::env(LAYOUT_REPORTS)} {
+  source flow/channel_usage.tcl
+} else {
+  puts "channel ends: not reported, LAYOUT_REPORTS is 0"
+}
