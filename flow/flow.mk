@@ -103,9 +103,11 @@ $(UPC_BUILD)/final.odb $(UPC_BUILD)/final.def $(UPC_BUILD)/final.v &: $(UPC_BUIL
 
 # Netlist of the database that the final views come from
 # The same command on the same database as in finish.tcl, so it is final.v
-# byte for byte, without the final database, parasitics and reports.
+# byte for byte, without the final database, parasitics and reports. It is
+# written under another name first, so that a run that stops leaves no netlist.
 $(UPC_BUILD)/$(FINAL_FROM).v: $(UPC_BUILD)/$(FINAL_FROM).odb scripts/write_netlist.tcl
-	NETLIST_DB=$< NETLIST_FILE=$@ $(call run_layout,scripts/write_netlist.tcl,$(UPC_BUILD),$(UPC_BUILD)/$(FINAL_FROM)_netlist.log)
+	NETLIST_DB=$< NETLIST_FILE=$@.part $(call run_layout,scripts/write_netlist.tcl,$(UPC_BUILD),$(UPC_BUILD)/$(FINAL_FROM)_netlist.log)
+	@mv $@.part $@
 	@grep -h "^write_netlist:" $(UPC_BUILD)/$(FINAL_FROM)_netlist.log
 
 # GDS
