@@ -52,7 +52,7 @@ results folder under `build/`; "build E" rows name the project's own checks on t
 | Cells | about 80,000 placed | 68,742 synthesized, 101,699 in the final layout (port buffers, repair, tree and scan; taps and fill aside) | run record "Second pass" | 27% over the plan's estimate, within the specification's ceiling of 160,000 |
 | Coverage | 90% of lines and branches | 99.06% of lines (634 of 640), 98.31% of branches (232 of 236), from all bench runs together; no exclusion (sign-off leaves out 5 points in constant functions) | sign-off's coverage in the third whole run; also in CI | met |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off's mutants in every whole run; also in CI | met, three survivors listed below |
-| Equivalence of the last netlist | proved | final.v of build E proved equal to synth.v, and synth.v to the RTL (the equivalence checker, exit 0 in both jobs, scan_en held at 0) | `make equiv`, in CI | met |
+| Equivalence of the last netlist | proved | final.v of build E proved equal to synth.v, and synth.v to the RTL (the equivalence checker, exit 0 in both jobs, scan_en held at 0) | `make equiv`; in CI on the ECO's netlist | met |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written from build E's final layout: LEF of 706 pins, 767.448 x 129.600 um; each corner's timing model written in a session of its own (setup +7.0 ps at SS, hold +9.8 ps at FF there) and read back with 706 pins | `make views UPC_BUILD=build/upc6` | written |
 | Early sign-off of constraints and taps | pass | SIGNOFF PARTIAL with every early check passed | `make signoff-early` on the placed design, in CI | met |
 
@@ -113,13 +113,26 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage, mutants) beside the layout steps (`make -j2`):
-the flow at full size from synthesis through detailed routing and the ECO with the routed design's check, the
-early sign-off of the placed design, the floorplan and scan check, and the equivalence proof of the final
-netlist. In a fresh clone of commit `b0d9b62` with an empty HOME it passed in 2,861 s (about 48 minutes) with
-8 layout threads, on a machine that was also running a whole sign-off run and a layout build, and reproduced
-build E's figures (setup +7.0 ps at SS, hold +9.8 ps at FF). That is still well over the 30 minutes aimed at:
-the flow from synthesis through the ECO takes most of it. On a machine without the locked copy of the specification's limits, sign-off's lock check is N/A.
+It runs sign-off's function checks (lock, design, bench, coverage, mutants), the flow at full size from
+synthesis through detailed routing and the ECO with the routed design's check, the early sign-off of the placed
+design, the floorplan and scan check, and the equivalence proof of the ECO's netlist. Each step runs in a make
+of its own as soon as the steps that write what it reads are done, so the function checks run beside the
+layout from the start, the proof of `synth.v` against the RTL beside the floorplan and placement, and the
+floorplan check and the early sign-off (once the function checks are done) beside the clock tree and routing.
+The layout stages keep their order and 8 threads. Every step prints when it started and its wall time
+(`ci: route passed in N s`), and a table of all steps ends the output.
+
+CI writes no final views. The netlist that it proves against `synth.v` is written from the ECO's database by
+the same command as `final.v`, and is `final.v` byte for byte (checked on builds E and H). CI also leaves out
+the channel usage report of placement (`LAYOUT_REPORTS=0`), which runs after the placed database is written,
+and gives sign-off 4 cores beside the 8 of the layout. The layout is the same as in any other build.
+
+In a fresh clone of commit `b0d9b62` with an empty HOME, CI passed in 2,861 s (about 48 minutes) with 8
+layout threads, on a machine that was also running a whole sign-off run and a layout build, and reproduced
+build E's databases bit for bit. The steps that now leave its critical path took about 380 s of that run, so
+about 2,480 s (41 minutes) is expected on a like machine. That has not been timed yet, and it is still over the
+30 minutes aimed at: the flow from synthesis through the ECO took 2,240 s of that run, 1,584 s of it in
+routing. On a machine without the locked copy of the specification's limits, sign-off's lock check is N/A.
 
 Other targets:
 
@@ -130,12 +143,14 @@ Other targets:
 | `make model` | the Murphi models of tiles and pipeline (outside CI) |
 | `make synth floorplan place cts route eco final gds` | the flow stages, each saved in `build/upc/` and redone only when an input's content changes; the final views come from the ECO (`FINAL_FROM=route` takes the routed database) |
 | `make eco` | the scripted ECO on the routed database: threshold voltage recovery, one round of repair, the repair on extracted wires |
+| `make build/upc/eco.v` | the netlist of the ECO's database, the same file as `final.v`, without the final views (as CI proves it) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run (about three hours) and the project's own checks: Vt share, wire length, clock skew and insertion, scan shift, four-state, latency, equivalence, floorplan on the final layout (outside CI) |
 | `make flow-ci` | the check of the ECO's routed database for unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router violations and slack |
 | `make signoff-early` | sign-off's early checks on the placed design |
 | `make checks` | the project's own checks (Vt, wire length, clock, scan, four-state, latency) |
 | `make equiv` | proves the last netlist of the flow equal to the RTL |
+| `make equiv-synth`, `make equiv-layout` | the two jobs of `make equiv` one at a time, as CI runs them; the second takes its netlist from `EQUIV_NETLIST` |
 
 `build/` is meant to be a link to a folder outside the checkout, for example `/var/cache/upc-build`.
 
