@@ -44,11 +44,13 @@ gds: $(UPC_BUILD)/final.gds
 
 # Content stamps
 # Each stamp is rewritten only when the hashes of its inputs differ from the
-# ones it holds, so its date moves only with the content.
+# ones it holds, so its date moves only with the content. The new hashes go to
+# a file named by the shell's process, because the makes of CI steps that run
+# side by side check the same stamps.
 $(UPC_BUILD)/%.hash: content-check
 	@mkdir -p $(@D)
-	@{ echo "$($*_version)"; sha256sum $($*_inputs); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.$$$$; { echo "$($*_version)"; sha256sum $($*_inputs); } > $$new || { rm -f $$new; exit 1; }; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$*: inputs changed"; fi
 
 $(UPC_BUILD)/floorplan.hash: $(UPC_BUILD)/synth.v
 $(UPC_BUILD)/place.hash: $(UPC_BUILD)/floorplan.odb
@@ -69,9 +71,15 @@ $(UPC_BUILD)/floorplan.odb $(UPC_BUILD)/floorplan.def &: $(UPC_BUILD)/floorplan.
 	$(call run_layout,flow/floorplan.tcl,$(UPC_BUILD),$(UPC_BUILD)/floorplan.log)
 	@grep -h "^floorplan:\|^scan:" $(UPC_BUILD)/floorplan.log
 
+# Reports of placement
+# LAYOUT_REPORTS=0 leaves out the channel usage report, which runs after the
+# database is written and so cannot change it. It is no stage input for that
+# reason.
+LAYOUT_REPORTS ?= 1
+
 $(UPC_BUILD)/place.odb $(UPC_BUILD)/place.def &: $(UPC_BUILD)/place.hash
 	@echo "place: scan chains, timing-driven placement, repair, legalization"
-	$(call run_layout,flow/place.tcl,$(UPC_BUILD),$(UPC_BUILD)/place.log)
+	LAYOUT_REPORTS=$(LAYOUT_REPORTS) $(call run_layout,flow/place.tcl,$(UPC_BUILD),$(UPC_BUILD)/place.log)
 	@grep -h "^scan:\|^worst slack\|^tns\|^Design area\|^channel ends\|^congestion" $(UPC_BUILD)/place.log
 
 $(UPC_BUILD)/cts.odb $(UPC_BUILD)/cts.def &: $(UPC_BUILD)/cts.hash
@@ -93,6 +101,15 @@ $(UPC_BUILD)/final.odb $(UPC_BUILD)/final.def $(UPC_BUILD)/final.v &: $(UPC_BUIL
 	@echo "final: database, layout, netlist, parasitics and reports at SS and FF from $(FINAL_FROM)"
 	FINAL_FROM=$(FINAL_FROM) $(call run_layout,flow/finish.tcl,$(UPC_BUILD),$(UPC_BUILD)/final.log)
 	@grep -h "^final:\|^Design area" $(UPC_BUILD)/final.log
+
+# Netlist of the database that the final views come from
+# The same command on the same database as in finish.tcl, so it is final.v
+# byte for byte, without the final database, parasitics and reports. It is
+# written under another name first, so that a run that stops leaves no netlist.
+$(UPC_BUILD)/$(FINAL_FROM).v: $(UPC_BUILD)/$(FINAL_FROM).odb scripts/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_FILE=$@.part $(call run_layout,scripts/write_netlist.tcl,$(UPC_BUILD),$(UPC_BUILD)/$(FINAL_FROM)_netlist.log)
+	@mv $@.part $@
+	@grep -h "^write_netlist:" $(UPC_BUILD)/$(FINAL_FROM)_netlist.log
 
 # GDS
 # The layout is streamed with the platform's layer map, the standard cells
@@ -124,8 +141,10 @@ check-floorplan: $(FLOORPLAN_DEF)
 	  --lef $(CHECK_LEF)
 
 # Sign-off of constraints and taps on the placed design
+# SIGNOFF_CORES caps the cores that sign-off takes, as CI does beside the router.
 signoff-early: $(UPC_BUILD)/place.def
-	signoff run signoff/upc.toml --early $(UPC_BUILD)/place.def --out $(BUILD)/flow/signoff-early
+	signoff run signoff/upc.toml --early $(UPC_BUILD)/place.def --out $(BUILD)/flow/signoff-early \
+	  $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 # Layout picture
 IMAGE_DEF ?= $(UPC_BUILD)/place.def
