@@ -88,6 +88,7 @@ def main():
         # Count placed cells by flavor
         counts = Counter()
         areas = Counter()
+        register_counts = Counter()
         left_out = Counter()
         for master, *_rest in design["components"].values():
             if PHYSICAL_ONLY.match(master):
@@ -98,6 +99,8 @@ def main():
                 left_out["macros"] += 1
                 continue
             counts[flavor] += 1
+            if FLOP.match(master):
+                register_counts[flavor] += 1
             width, height = masters[master]["size"] if master in masters else (0.0, 0.0)
             areas[flavor] += width * height
 
@@ -119,6 +122,11 @@ def main():
     for flavor in ("RVT", "LVT", "SLVT"):
         progress(f"{flavor:<5} {counts[flavor]:>7} cells {100 * counts[flavor] / total:6.2f} %   "
                  f"{areas[flavor]:9.1f} um2 {100 * areas[flavor] / total_area:6.2f} % of area")
+    registers_total = sum(register_counts.values())
+    if registers_total:
+        progress(f"registers {registers_total}: " + ", ".join(
+            f"{flavor} {register_counts[flavor]} ({100 * register_counts[flavor] / registers_total:.2f} %)"
+            for flavor in ("RVT", "LVT", "SLVT")))
     slvt_pct = 100 * counts["SLVT"] / total
 
     groups = Counter(re.sub(r"\d+", "*", re.sub(r"\\?\[\d+\\?\].*|\$.*", "", name)) for name in registers)
