@@ -4,7 +4,8 @@ TB_RUNS := workload one_expert hazards out_stall reset_main reset_apb apb specia
 TB_BUILD := $(BUILD)/tb
 TB_PERIOD_NS := 0.847
 TB_BUILD_THREADS := 2
-TB_SOURCES := sim/fakeram7_256x256.sv sim/ICGx2_ASAP7_75t_R.sv tb/upc_tb.sv
+# The latency probe reaches inside the design, which sign-off's bench may not, so it is bound in here only
+TB_SOURCES := sim/fakeram7_256x256.sv sim/ICGx2_ASAP7_75t_R.sv tb/upc_tb.sv tb/upc_latency_probe.sv
 TB_CASES := $(foreach run,$(TB_RUNS),tests/cases/$(run).in.hex tests/cases/$(run).out.hex)
 
 # Take the RTL files from design.json once it names the top, else the package first and then rtl/
@@ -40,6 +41,7 @@ define tb_run_all
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v -E '^- ' $(2)/$$run.log | grep -v -E '^\s*$$' | tail -n 1); \
 	  figure=$$(grep -h -E '^FIGURE ' $(2)/$$run.log | tr '\n' ' '); \
+	  figure="$$figure$$(grep -h -o -E '^LATENCY .* max=[0-9]+' $(2)/$$run.log | sed -E 's/.* max=/latency max /')"; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
 	     ! grep -q -E 'BENCH FAIL|%Error|Assertion failed|\$$error' $(2)/$$run.log; then \
 	    printf "bench: %-12s PASS %6.1f s %s\n" $$run $$seconds "$$figure"; \

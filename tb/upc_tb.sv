@@ -159,6 +159,9 @@ module upc_tb;
   bit beats_in_read_error = 1'b0;
   bit beats_in_read_valid = 1'b0;
 
+  // end of the run's checks, for monitors bound into the bench
+  event run_end;
+
   // clocks
   initial begin : main_clock
     int period_ps;
@@ -992,6 +995,10 @@ module upc_tb;
     repeat (200) @(negedge clk);
     wait_status(STATUS_DRAIN_BUSY, 1'b0, 400, "last drain");
     check_counters();
+
+    // Give bound monitors a cycle to report before the verdict
+    -> run_end;
+    @(negedge clk);
 
     if (test == "workload") begin
       $display("FIGURE beats_per_cycle %0.4f",
