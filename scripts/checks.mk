@@ -59,11 +59,15 @@ check-four-state:
 	  status=$$?; grep -h 'check_four_state\|ERROR\|rror:' $(CHECKS_BUILD)/four_state/sim.log; \
 	  [ $$status -eq 0 ] && grep -q '^check_four_state: PASS' $(CHECKS_BUILD)/four_state/sim.log
 
-# Issue-to-write latency, held by the RTL's assertion in every bench run
-CHECKS_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# Accept-to-write latency of every beat, measured by the probe in every bench run
+CHECKS_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+  tb/upc_latency_probe.sv
 CHECKS_BENCH_RUNS = $(shell python3 -c 'import json; \
   print(" ".join(args.replace(" ", ",") for args in json.load(open("design.json"))["bench"]["plusargs"]))')
 CHECKS_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# Plusargs added to every run, for example "+latency_hold_test=hazards +latency_hold=1070" to hold
+# that beat of run hazards past its turn
+LATENCY_PLUSARGS ?=
 
 check-latency:
 	@rm -rf $(CHECKS_BUILD)/latency && mkdir -p $(CHECKS_BUILD)/latency
@@ -71,7 +75,7 @@ check-latency:
 	@for args in $(CHECKS_BENCH_RUNS); do \
 	  run=$$(echo $$args | sed 's/^+//' | tr -c 'a-zA-Z0-9_\n' '_'); \
 	  $(call run_simulation,$(CHECKS_BUILD)/latency/files.f,upc_tb) $$(echo $$args | tr ',' ' ') \
-	    +period_ns=$(CHECKS_PERIOD_NS) > $(CHECKS_BUILD)/latency/$$run.log 2>&1; \
+	    $(LATENCY_PLUSARGS) +period_ns=$(CHECKS_PERIOD_NS) > $(CHECKS_BUILD)/latency/$$run.log 2>&1; \
 	  echo $$? > $(CHECKS_BUILD)/latency/$$run.status; \
 	done
-	@python3 scripts/check_latency.py --package rtl/upc_pkg.sv --rtl $(CHECKS_RTL) --runs $(CHECKS_BUILD)/latency
+	@python3 scripts/check_latency.py --package rtl/upc_pkg.sv --design design.json --runs $(CHECKS_BUILD)/latency
