@@ -238,6 +238,9 @@ module upc_latency_probe;
   always @(upc_tb.run_end) begin
     string line;
     if (pending != 0) upc_tb.fail($sformatf("%0d accepted beats never written", pending));
+    if (accepted != upc_tb.accepted_total) begin
+      upc_tb.fail($sformatf("probe saw %0d beats accepted, the bench counted %0d", accepted, upc_tb.accepted_total));
+    end
     $display("latency: %0d beats written, %0d dropped by a reset, %0d to %0d cycles from acceptance to write",
              written, dropped, latency_min, latency_max);
     line = "latency: extra wait of beats that waited for no release:";

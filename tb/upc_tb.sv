@@ -568,6 +568,7 @@ module upc_tb;
       if (in_ready === 1'b1) count_accept(1'b0);
       @(negedge clk);
     end
+    if (in_ready === 1'b1) count_accept(1'b0);
     #0.2;
     rst_n = 1'b0;
     main_in_reset = 1'b1;
