@@ -47,7 +47,7 @@ def package_constants(path):
 
 
 def worst_wait(beat_cycles, same_bank_hold):
-    """Most edges from a beat's acceptance to the edge at which it leaves the issue register.
+    """Most cycles from a beat's acceptance to the cycle in which it leaves the issue register.
 
     Every sequence of beats and idle cycles is explored, and the issue register may wait for a
     release in any cycle. Beats that were waiting in such a cycle are left out of the maximum."""
@@ -116,10 +116,10 @@ def main():
                  f"SAME_BANK_HOLD {values['SAME_BANK_HOLD']}")
         if values["SAME_BANK_HOLD"] < 2 or values["BEAT_CYCLES"] < 1:
             raise LatencyError("SAME_BANK_HOLD below 2 or BEAT_CYCLES below 1 is not modelled")
-        wait, states = worst_wait(values["BEAT_CYCLES"], values["SAME_BANK_HOLD"])
-        bound = write_edge + wait
-        progress(f"worst wait from acceptance to issue {wait} edges ({states} states of the input "
-                 f"and issue registers), so the bound is WRITE_EDGE + 1 + {wait - 1} = {bound} cycles")
+        edges, states = worst_wait(values["BEAT_CYCLES"], values["SAME_BANK_HOLD"])
+        bound = write_edge + edges
+        progress(f"worst wait {edges - 1} cycles beyond a free pipeline ({states} states of the input and "
+                 f"issue registers searched), so the bound is WRITE_EDGE + 1 + {edges - 1} = {bound} cycles")
 
         # Each bench run's measurement
         results = []
