@@ -158,6 +158,7 @@ module upc_tb;
   int beats_in_read = 0;
   bit beats_in_read_error = 1'b0;
   bit beats_in_read_valid = 1'b0;
+  bit filler_counting = 1'b0;
 
   // end of the run's checks, for monitors bound into the bench
   event run_end;
@@ -550,6 +551,11 @@ module upc_tb;
     @(negedge clk);
   endtask
 
+  // Count the filler at the edges, because it is offered at any time in the cycle
+  always @(posedge clk) begin
+    if (filler_counting && in_valid === 1'b1 && in_ready === 1'b1) count_accept(1'b0);
+  end
+
   // Reset of the clk domain alone in mid-traffic
   task automatic reset_main(input logic [STIMULUS_BITS-1:0] filler);
     int held_cycles;
@@ -564,11 +570,8 @@ module upc_tb;
     in_end = 1'b0;
     apb_background = 1'b1;
     fork apb_traffic(); join_none
-    repeat (3) begin
-      if (in_ready === 1'b1) count_accept(1'b0);
-      @(negedge clk);
-    end
-    if (in_ready === 1'b1) count_accept(1'b0);
+    filler_counting = 1'b1;
+    repeat (3) @(negedge clk);
     #0.2;
     rst_n = 1'b0;
     main_in_reset = 1'b1;
@@ -580,10 +583,9 @@ module upc_tb;
       if (held_cycles >= 2) begin
         if (in_ready !== 1'b0) fail("in_ready is not low while the clk domain is in reset");
         if (out_valid !== 1'b0) fail("out_valid is not low while the clk domain is in reset");
-      end else if (in_ready === 1'b1) begin
-        count_accept(1'b0);
       end
     end
+    filler_counting = 1'b0;
     apb_background = 1'b0;
 
     // Words of the stream before the reset are a prefix of its expected stream
