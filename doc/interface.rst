@@ -202,11 +202,61 @@ that keeps hitting one bank delays the drain there. Such a delay ends at the lat
 a token that waits for release.
 
 With well-formed rows and ``out_ready`` high, the engine takes one beat in every cycle, and the drain runs
-at one word per cycle beside it. A beat is written into its bank a fixed number of cycles after it leaves
-the input register (8 cycles at 16 lanes, 9 at 8 lanes), and never more than 10.
+at one word per cycle beside it.
 
 The sizing parameter ``LANES`` in ``upc_pkg`` is 16 or 8. At 8 lanes a beat takes two cycles, so the peak
 rate is one beat every two cycles. Results are the same at both sizes.
+
+Latency
+-------
+
+A beat's latency counts from the edge that accepts it to the edge at which its bank stores its sum. A beat
+that finds the input and issue registers free moves into the issue register at the next edge and is
+written W edges later, where W = 7 + 16 / ``LANES``, so its latency is W + 1: 9 cycles at 16 lanes and 10
+at 8 lanes. Well-formed rows never hold, so at 16 lanes every beat of them whose token is already released
+takes exactly 9 cycles.
+
+Any wait before the beat leaves the issue register adds to this.
+
+.. list-table:: Waits before issue
+   :header-rows: 1
+
+   * - Wait
+     - Cycles
+   * - Behind another beat: the beat was accepted while one beat waited in the issue register and another
+       in the input register
+     - 1
+   * - Hold for a beat of the same token and chunk that issued one cycle earlier
+     - 1 for each such beat
+   * - Hold for a beat of the same chunk that issued W - 2 cycles earlier
+     - 1 for each such beat
+   * - At 8 lanes, the second half of the beat ahead
+     - 1
+   * - The token waits for release by the drain of its tile
+     - until the drain has zeroed the token
+
+A beat that waits for no release is written at most 17 cycles after its acceptance at 16 lanes, and 15 at
+8 lanes, provided that no beat ahead of it waited for a release while it was waiting too. This covers any
+order of tokens and chunks, repeated and back-to-back beats, gaps between beats, any ``out_ready`` pattern
+and changes of ``ENABLE``. A release wait is not bounded, because the drain reaches a token only as fast as
+the vector unit takes words, and a beat that is dropped by ``rst_n`` is never written.
+
+The bound is W + 1 plus the worst extra wait. A beat is held at most W - 2 cycles in a row, because each
+hold for the bank needs a beat of that bank that issued W - 2 cycles earlier, and no beat issues while one
+is held. A long hold also empties the scoreboard behind it, so the beats that follow are held less. The
+worst case at 16 lanes starts with five beats of one chunk that issue back to back, with alternating tokens
+so that none holds the next. Three beats of the last one's token and chunk follow. The first of the three
+is held once for its word and then five times for its bank, and the third is accepted at the edge that ends
+that first hold. The third beat then waits 8 cycles: five bank holds, one word hold each for itself and
+the beat ahead of it, and one cycle behind another beat. Its latency is 9 + 8 = 17. At 8 lanes beats issue
+at most every second cycle, so fewer of them fit in the scoreboard's window, and the worst wait is 5
+cycles, for 10 + 5 = 15.
+
+The latency check derives both figures by searching every sequence of beats and idle cycles at the row
+input, with a beat ahead allowed to wait for a release in any cycle. Two tokens in each of two chunks give
+every relation that the hold rules compare. The search uses ``WRITE_EDGE``, ``SAME_BANK_HOLD`` and
+``BEAT_CYCLES`` from ``upc_pkg``, and the check judges the latency that the testbench measures for every
+beat of every bench run.
 
 APB
 ---
