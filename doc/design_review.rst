@@ -78,9 +78,10 @@ protocol model (``make model``) or the layout run that covers the row, and says 
      - A run of beats to one bank holds the seventh beat six times, so "exactly eight cycles" from
        acceptance is false.
      - minor
-     - Latency counts from issue, and a held beat waits outside the scoreboard's window.
-     - Assertion in the RTL that every write lands W cycles after its issue; same-bank runs in bench run
-       ``hazards``.
+     - Latency counts from acceptance. A beat that waits for nothing takes W + 1 cycles, and the interface
+       document bounds a held beat at 17 cycles (15 at 8 lanes) when no release wait is involved.
+     - The latency probe measures every beat in every bench run, and ``make check-latency`` fails above
+       the bound. Bench run ``hazards`` reaches 17 cycles with same-bank runs.
    * - R2-1
      - With a token count of 8 and one expert per token, the fourth fill goes to a tile that still holds
        the second fill and has not begun to drain, and tokens below the release count pass, so two fills

@@ -44,7 +44,8 @@ Targets
    * - Throughput
      - one beat per cycle on the long workload, with the drain running beside it
    * - Accept-to-write latency
-     - at most 10 cycles from issue
+     - at most 10 cycles from acceptance for a beat that waits for nothing, and for a held beat the bound
+       in the UPC engine interface document
 
 Units
 -----
@@ -83,10 +84,12 @@ above the planned size.
 Pipeline
 --------
 
-A beat issues from the issue register and is written into its bank W edges later, where W = 7 + 16 /
-``LANES`` (8 at 16 lanes, 9 at 8 lanes). A beat that is held waits in the issue register, outside the
-scoreboard's window, so the latency limit of 10 cycles counts from issue and W leaves one or two edges in
-reserve for a bus trip that does not fit a cycle after placement.
+A beat that finds the registers free enters the issue register at the edge after it is accepted and is
+written into its bank W edges later, where W = 7 + 16 / ``LANES`` (8 at 16 lanes, 9 at 8 lanes). From
+acceptance that is W + 1 edges, so at 16 lanes the limit of 10 cycles leaves one edge in reserve for a bus
+trip that does not fit a cycle after placement, and at 8 lanes none. A beat that is held waits in the issue
+register, outside the scoreboard's window, and every cycle it waits adds to its latency. The UPC engine
+interface document bounds that total in its section "Latency".
 
 .. list-table:: Edges at 16 lanes
    :header-rows: 1

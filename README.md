@@ -41,7 +41,7 @@ results folder under `build/`; "build E" rows name the project's own checks on t
 | Hold at FF, both modes | met | +10.2 ps at FF in func and in shift; +25.0 ps at SS and +16.1 ps at TT | sign-off, third run: slack | met |
 | Clock pin slew at TT | at most 60 ps (sign-off's bar on ASAP7) | 37.4 ps, no clock pin of 17,691 over (72.6 ps and 520 pins over on the first pass) | sign-off, third run: clocks | met |
 | Throughput, long workload | 1 beat per cycle | 1.0000 (one expert per token: 1.0000) | sign-off's bench, figure bench_beats_per_cycle | met on RTL |
-| Accept-to-write latency | at most 10 cycles | 8 cycles from issue on every issued beat of the 10 bench runs | `make check-latency` | met on RTL |
+| Accept-to-write latency | at most 10 cycles | 9 cycles from acceptance on every beat of the workload runs; beats held for a repeated word or bank up to 17, the interface specification's bound for beats that wait for no release | `make check-latency`, every beat of the 10 bench runs | met on RTL for beats that are not held; held beats take up to 17 |
 | Outline and utilization | about 6:1, 56% | core 765.29 x 127.44 um (6.0:1); 56.0% at synthesis, 58.9% placed, 61.2% in the final layout | `make check-floorplan` on the placed and final DEF of build E | met |
 | SLVT share | at most 28% | 23.90% of 101,699 cells; none among the 4,184 registers that drive the SRAMs | `make check-vt`, build E | met |
 | Wire length between drivers | at most 150 um | 235 routed signal nets over 150 um, longest 229.2 um | `make check-wire-length`, build E | **missed** |
@@ -90,8 +90,14 @@ Found by reasoning, by probes or by the runs, and not yet answered:
   they can fire in the cycles before the reset synchronizer has asserted the logic reset.
 - The APB read tag never decides an outcome at the normal clock ratio, because the recovery wait after
   `presetn` alone already discards a stale response. No failing case exercises the tag.
-- The latency check counts from issue, as the plan does. The time a beat waits in the input register
-  before it issues is not bounded by that check.
+- A beat that waits for the release of its token, or sits behind one that does, has no latency bound:
+  the bench measures such waits (up to 429 cycles in bench run `model_cases`) but nothing judges them.
+  The bound of 17 cycles for the other beats comes from a search over the plan's hold rules in the
+  latency check, not from the RTL itself. The probe checks each beat's write edge and each hold's cause
+  against the RTL.
+- The latency probe reaches inside the design, which sign-off's bench may not do, so it is bound into the
+  bench only by the make targets `sim`, `sim-lanes8`, `sim-four-state` and `check-latency`. Sign-off's
+  bench runs do not measure latency.
 - The south channel ends of the banks use up to 88% of their vertical tracks on global routes, the
   tightest place of the floorplan, and the routes of the south strip use 76% of its M4 tracks. A wider
   south strip (build F of the third pass) took that to 66% but removed only 28 of the long nets, so the
@@ -125,7 +131,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make sim` | every bench run in Verilator |
+| `make sim` | every bench run in Verilator, with each beat's latency from acceptance to write |
 | `make sim-four-state`, `make sim-lanes8` | the bench in the four-state simulator, and on a copy of the RTL at 8 lanes |
 | `make model` | the Murphi models of tiles and pipeline (outside CI) |
 | `make synth floorplan place cts route eco final gds` | the flow stages, each saved in `build/upc/` and redone only when an input's content changes; the final views come from the ECO (`FINAL_FROM=route` takes the routed database) |
