@@ -242,15 +242,15 @@ and changes of ``ENABLE``. A release wait is not bounded, because the drain reac
 the vector unit takes words, and a beat that is dropped by ``rst_n`` is never written.
 
 The bound is W + 1 plus the worst extra wait. A beat is held at most W - 2 cycles in a row, because each
-hold for the bank needs a beat of that bank that issued W - 2 cycles earlier, and no beat issues while one
-is held. A long hold also empties the scoreboard behind it, so the beats that follow are held less. The
-worst case at 16 lanes starts with five beats of one chunk that issue back to back, with alternating tokens
-so that none holds the next. Three beats of the last one's token and chunk follow. The first of the three
-is held once for its word and then five times for its bank, and the third is accepted at the edge that ends
-that first hold. The third beat then waits 8 cycles: five bank holds, one word hold each for itself and
-the beat ahead of it, and one cycle behind another beat. Its latency is 9 + 8 = 17. At 8 lanes beats issue
-at most every second cycle, so fewer of them fit in the scoreboard's window, and the worst wait is 5
-cycles, for 10 + 5 = 15.
+hold for the bank needs a beat of that bank that issued W - 2 cycles earlier, and no beat leaves the issue
+register while one is held. A long hold also empties the scoreboard behind it, so the beats that follow are
+held less. The worst case at 16 lanes starts with five beats of one chunk that issue back to back, with
+alternating tokens so that none holds the next. Three beats of the last one's token and chunk follow. The
+first of the three is held once for its word and then five times for its bank, and the third is accepted at
+the edge that ends that first hold. The third beat then waits 8 cycles: five bank holds, one word hold each
+for itself and the beat ahead of it, and one cycle behind another beat. Its latency is 9 + 8 = 17. At 8
+lanes beats issue at most every second cycle, so fewer of them fit in the scoreboard's window, and the worst
+wait is 5 cycles, for 10 + 5 = 15.
 
 The latency check derives both figures by searching every sequence of beats and idle cycles at the row
 input, with a beat ahead allowed to wait for a release in any cycle. Two tokens in each of two chunks give

@@ -169,13 +169,13 @@ module upc_latency_probe;
     end
     if (!upc_tb.dut.u_issue.issue_fire) return;
     if (issued == pending) begin
-      upc_tb.fail("a beat issues that was never accepted");
+      upc_tb.fail("a beat leaves the issue register that was never accepted");
       return;
     end
     index = slot(issued);
     if (upc_tb.dut.u_issue.issue_token != beat_token[index] || upc_tb.dut.u_issue.issue_chunk != beat_chunk[index]
         || upc_tb.dut.u_issue.issue_last != beat_end[index]) begin
-      upc_tb.fail($sformatf("beat %0d issues as token %0d chunk %0d end %0d", beat_number[index],
+      upc_tb.fail($sformatf("beat %0d leaves the issue register as token %0d chunk %0d end %0d", beat_number[index],
                             upc_tb.dut.u_issue.issue_token, upc_tb.dut.u_issue.issue_chunk,
                             upc_tb.dut.u_issue.issue_last));
     end
