@@ -216,7 +216,10 @@ written W edges later, where W = 7 + 16 / ``LANES``, so its latency is W + 1: 9 
 at 8 lanes. Well-formed rows never hold, so at 16 lanes every beat of them whose token is already released
 takes exactly 9 cycles.
 
-Any wait before the beat leaves the issue register adds to this.
+Any wait before the beat leaves the issue register adds to this. The requirements fix the latency from
+acceptance to write-back at no more than 10 cycles. Beats that find the registers free meet that, but a
+held beat can take up to 17 cycles and a beat that waits for its token's release has no bound, so the
+latency check fails on the bench runs that hold beats, and the miss is listed in ``signoff/pending``.
 
 .. list-table:: Waits before issue
    :header-rows: 1

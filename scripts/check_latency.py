@@ -16,6 +16,9 @@ WORST = re.compile(r"^latency: longest without a release wait: (.*)$", re.M)
 # word, the same bank with another token, and another bank.
 KEYS = ((0, 0), (0, 1), (1, 0), (1, 1))
 
+# Accept-to-write-back latency of the specification, for every accepted beat
+SPECIFIED_CYCLES = 10
+
 
 def progress(text):
     print(f"check_latency: {text}", flush=True)
@@ -165,10 +168,21 @@ def main():
         return 1
     beats = sum(figures[0] for _, figures, _ in results)
     released = sum(figures[5] for _, figures, _ in results)
-    longest_run, figures, _ = max(results, key=lambda result: result[1][4])
-    print(f"check_latency: PASS every beat that waited for no release was written within {bound} cycles "
-          f"of its acceptance (longest {figures[4]}, run {longest_run}); {beats} beats in {len(results)} runs, "
-          f"of which {released} waited for a release and are not bounded")
+    plain_run, plain_figures, _ = max(results, key=lambda result: result[1][4])
+    longest_run, longest_figures, _ = max(results, key=lambda result: result[1][2])
+    progress(f"every beat that waited for no release was written within the interface specification's "
+             f"{bound} cycles of its acceptance (longest {plain_figures[4]}, run {plain_run}); {beats} beats "
+             f"in {len(results)} runs, of which {released} waited for a release")
+
+    # The specification's figure holds for every accepted beat
+    late = [(run, figures[2]) for run, figures, _ in results if figures[2] > SPECIFIED_CYCLES]
+    if late:
+        print(f"check_latency: FAIL the specification's {SPECIFIED_CYCLES} cycles from acceptance to write is "
+              f"exceeded in {len(late)} of {len(results)} runs, longest {longest_figures[2]} cycles in run "
+              f"{longest_run}: " + ", ".join(f"{run} {longest}" for run, longest in late))
+        return 1
+    print(f"check_latency: PASS every beat written within the specification's {SPECIFIED_CYCLES} cycles of "
+          f"its acceptance (longest {longest_figures[2]}, run {longest_run})")
     return 0
 
 
