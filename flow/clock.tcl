@@ -91,34 +91,6 @@ foreach stage [list $first $second] {
   incr x [expr {round(1.5 * $dbu)}]
   puts "clock: moved [$stage getName] beside rst_n"
 }
-
-# Port registers near the center column
-# Sign-off holds the clk registers on port paths within 42.35 ps of their
-# mean arrival, and the center tap serves the column and the strips beside
-# it. A port register that placement drew 190 um west toward the APB block
-# (u_in.count_beat_in) arrived 65 ps after the mean, so a register more than
-# 100 um from the column moves to its edge at the same height, and repair
-# rebuffers its other paths.
-set column_low [tcl::mathfunc::max {*}[lmap sram [dict get $srams 3] {[$sram getBBox] xMax}]]
-set column_high [tcl::mathfunc::min {*}[lmap sram [dict get $srams 4] {[$sram getBBox] xMin}]]
-set port_pins [concat [get_fanout -from [get_ports in_* -filter "direction==input"] -endpoints_only] \
-  [get_fanin -to [get_ports out_* -filter "direction==output"] -startpoints_only]]
-foreach cell [lsort -unique [get_cells -quiet -of_objects $port_pins]] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {[$inst findITerm CLK] eq "NULL"} continue
-  lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
-  set edge [expr {round(1.0 * $dbu)}]
-  set reach [expr {round(100.0 * $dbu)}]
-  if {$x < $column_low - $reach} {
-    $inst setLocation [expr {$column_low + $edge}] $y
-  } elseif {$x + $width > $column_high + $reach} {
-    $inst setLocation [expr {$column_high - $width - $edge}] $y
-  } else {
-    continue
-  }
-  puts [format "clock: moved %s from x %.1f into the center column" [$inst getName] [expr {$x / double($dbu)}]]
-}
 detailed_placement
 
 # Free the SRAM clock pins

@@ -29,13 +29,6 @@ report_worst_slack -min
 # Repair on the global routes
 # Only where the routes lost what placement had. Long chain hops that the
 # routes bent around the crowded channel ends break the slew limit first.
-# Repair here keeps to slew, load and fanout and takes no wire length of its
-# own. The accumulate hops of about 87 um bend over the macros on global
-# routes, and splitting them by length put their repeaters off the row,
-# where legalization moved them into the strips and the next round found the
-# hops longer still: 490, 983, 205, 94 and 70 long wires in five rounds, and
-# setup from -117 to -264 ps (run record "Bands across the macro row"). Routed
-# nets over the limit are cut in the ECO.
 # An incremental update of the changed nets bends their neighbours further
 # around the crowded south ends and undoes most of the gain, so each round
 # routes the whole design again. Rounds end once setup is within 10% of the
@@ -51,7 +44,7 @@ set nearly [expr {-0.10 * $period}]
 hook_global_route_repair
 for {set round 1} {$round <= 5} {incr round} {
   if {[worst_slack -max] >= $nearly && [worst_slack -min] >= -5} break
-  repair_design
+  repair_design -max_wire_length $max_wire_um
   repair_timing -setup -setup_margin 5
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 5
