@@ -161,6 +161,98 @@ proc cut_nets {block cuts} {
   }
 }
 
+# Port registers far from the center column
+# Sign-off holds the clk registers on port paths within 42.35 ps of their
+# mean arrival. Placement can draw one far from the column that the center
+# tap serves: u_in.count_beat_in, whose only load is the APB event register,
+# went 190 um west and its clock came 65 ps after the mean. A port register
+# more than 100 um from the column moves to the column's edge at its height
+# and shares the clock net of the nearest port register, and the round
+# routes its nets and both clock nets again.
+set reentry_nets {}
+proc move_port_registers {block} {
+  global reentry_nets
+  set dbu [$block getDbUnitsPerMicron]
+  set west {}
+  set east {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+    if {[string match u_bank3.* [$inst getName]]} {
+      lappend west [[$inst getBBox] xMax]
+    } elseif {[string match u_bank4.* [$inst getName]]} {
+      lappend east [[$inst getBBox] xMin]
+    }
+  }
+  set column_low [tcl::mathfunc::max {*}$west]
+  set column_high [tcl::mathfunc::min {*}$east]
+  set reach [expr {round(100.0 * $dbu)}]
+  set edge [expr {round(1.0 * $dbu)}]
+  set port_pins [concat [get_fanout -from [get_ports in_* -filter "direction==input"] -endpoints_only] \
+    [get_fanin -to [get_ports out_* -filter "direction==output"] -startpoints_only]]
+  set registers {}
+  foreach cell [lsort -unique [get_cells -quiet -of_objects $port_pins]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x < $column_low - $reach} {
+      set x [expr {$column_low + $edge}]
+    } elseif {$x + $width > $column_high + $reach} {
+      set x [expr {$column_high - $width - $edge}]
+    } else {
+      continue
+    }
+    $inst setLocation $x $y
+
+    # Take out the buffers that led to its old place, on its data input and
+    # output, so that repair sizes both paths for the new one
+    set chain {}
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+      lappend chain [[$driver getInst] getName]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set net [[$inst findITerm QN] getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+      set load ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load [$iterm getInst]
+        }
+      }
+      if {$load eq "" || ![regexp {^(BUF|HB)} [[$load getMaster] getName]]} break
+      lappend chain [$load getName]
+      set net [[$load findITerm Y] getNet]
+    }
+    if {[llength $chain]} {
+      remove_buffers {*}$chain
+    }
+    foreach pin {D QN} {
+      lappend reentry_nets [[[$inst findITerm $pin] getNet] getName]
+    }
+    # Share the clock net of the nearest port register, whose arrival is
+    # near the mean
+    set nearest [lindex [lsort -real -index 0 [lmap other $registers {
+      if {$other eq $inst} continue
+      lassign [$other getLocation] other_x other_y
+      list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other
+    }]] 0 1]
+    set clock_net [[$nearest findITerm CLK] getNet]
+    lappend reentry_nets [[$clock getNet] getName] [$clock_net getName]
+    $clock disconnect
+    $clock connect $clock_net
+    puts [format "eco: moved %s to x %.1f, clocked with %s, %d buffers to its old place taken out" \
+      [$inst getName] [expr {$x / double($dbu)}] [$nearest getName] [llength $chain]]
+  }
+}
+
 proc long_routed_nets {limit_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -178,8 +270,8 @@ proc long_routed_nets {limit_um} {
 # Fillers leave the rows first, and only new and resized cells move. The
 # wires of every net whose pins changed or moved are removed, and the router
 # connects them again around the wires that stand.
-proc eco_round {block round {repair 1} {cuts {}}} {
-  global max_wire_um
+proc eco_round {block round {repair 1} {cuts {}} {moves 0}} {
+  global max_wire_um reentry_nets
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -187,6 +279,9 @@ proc eco_round {block round {repair 1} {cuts {}}} {
   remove_fillers
   global_route -start_incremental
   cut_nets $block $cuts
+  if {$moves} {
+    move_port_registers $block
+  }
   # Slew and load keep a margin of 10% below their limits, which sign-off's
   # extraction reads a little higher than the router's.
   if {$repair} {
@@ -218,6 +313,13 @@ proc eco_round {block round {repair 1} {cuts {}}} {
     detailed_placement
   }
   set touched {}
+  foreach name $reentry_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  set reentry_nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -239,7 +341,7 @@ proc eco_round {block round {repair 1} {cuts {}}} {
 
 # One round of repair after the threshold voltage recovery, then the repair
 # on extracted wires.
-eco_round $block 1 1 [find_cuts $results/route.def $results/eco_cuts1.txt]
+eco_round $block 1 1 [find_cuts $results/route.def $results/eco_cuts1.txt] 1
 
 # A second round cuts the nets that the first round's routes made long
 write_def $results/eco_round1.def

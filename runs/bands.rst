@@ -130,6 +130,42 @@ Port registers
 The clock check on build K found the row input registers spread over 74.7 ps at SS, from 583.4 to
 658.1 ps: placement had drawn ``u_in.count_beat_in``, whose only load is the APB event register at the
 west end, 190 um west of the center column, and its leaf of the center tap reached it 65 ps after the
-mean. Sign-off holds port registers within 42.35 ps of their mean. The clock stage now moves a port
-register more than 100 um from the center column to the column's edge at its height, before the tree is
-built (build L).
+mean. Sign-off holds port registers within 42.35 ps of their mean.
+
+Moving such a register before the tree was built (build L, ``upc14``) changed everything after it, and the
+routing rounds diverged: 490, 983, 205, 94 and 70 long wires found in five rounds of repair on global
+routes, setup from -117 to -264 ps, so detailed routing did not start. The repeaters that split the bent
+accumulate hops by length landed off the row, and each round found the hops longer. Three more builds
+from build L's tree changed only the repair on global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Repair on global routes
+     - Extracted setup after routing
+     - Nets cut in the ECO
+     - Final setup at SS
+   * - M (``upc14`` again)
+     - slew, load and fanout only
+     - -2.9 ps
+     - 59 and 7
+     - -2.4 ps (``out_ready`` to the output clock gate's enable)
+   * - N1 (``upc15``)
+     - wire length at 100 um in the first round only
+     - +4.0 ps
+     - 93
+     - not finished: the cuts left the placement illegal and the round moved cells on 20,918 nets
+   * - N2 (``upc16``)
+     - wire length at 150 um
+     - -16.6 ps
+     - 51
+     - -14.6 ps
+
+Fewer long nets after routing mean fewer cuts, and each cut that lands in a crowded place costs setup
+(one in build M went from +76 ps to -121 ps through its cut before the repair on extracted wires took it
+back). Build K's routing, with repair at 100 um in every round, left 18 nets to cut and lost nothing to
+them. The flow therefore keeps build K's tree and routing, and the ECO moves a far port register instead:
+before its first round, a port register more than 100 um from the center column moves to the column's
+edge at its height and hangs on the nearest leaf of the center tap's tree, and the round routes its nets
+and its old clock net again (build K2, ``upc17``, the ECO on build K's routed database).
