@@ -191,3 +191,57 @@ cell area with taps and macros.
      - deck passed (stock rules only); SIGNOFF PASS
      - 60,033 um2
      - Third pass
+   * - Bands, build I1: read chain bands, repair at 80 um
+     - clock tree (stopped)
+     - -1,362.1 ps
+     - -672,454 ps
+     - -227.1 ps
+     - not routed
+     - not routed
+     - 58,799 um2 (tree)
+     - Bands across the macro row
+   * - Bands, build I2: read chain bands, repair at 100 um
+     - final
+     - +5.9 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 59,376 um2
+     - Bands across the macro row
+   * - Bands, build K: build I2 with the read clock gates among their registers and cuts in the ECO
+     - final
+     - +5.9 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 59,157 um2
+     - Bands across the macro row
+   * - Bands, build L: build K with the far port register moved before the tree
+     - global route (stopped below -84.7 ps)
+     - -263.8 ps
+     - not recorded
+     - +2.8 ps
+     - 0
+     - not routed
+     - 58,057 um2 (tree)
+     - Bands across the macro row
+   * - Bands, build M: build L with no wire length in the repair on global routes
+     - final
+     - -2.4 ps
+     - -2.4 ps
+     - +8.5 ps
+     - 0
+     - 0
+     - 59,231 um2
+     - Bands across the macro row
+   * - Bands, build N2: build L with 150 um in the repair on global routes
+     - ECO
+     - -14.6 ps
+     - -23.3 ps
+     - +7.9 ps
+     - 0
+     - not recorded
+     - not recorded
+     - Bands across the macro row
