@@ -167,9 +167,32 @@ proc cut_nets {block cuts} {
 # tap serves: u_in.count_beat_in, whose only load is the APB event register,
 # went 190 um west and its clock came 65 ps after the mean. A port register
 # more than 100 um from the column moves to the column's edge at its height
-# and shares the clock net of the nearest port register, and the round
-# routes its nets and both clock nets again.
+# and shares the clock net of the nearest port register behind the same
+# clock gate or port, and the round routes its nets and both clock nets
+# again.
 set reentry_nets {}
+
+# The clock gate or port that a clock net comes from, through the tree's
+# buffers and inverters: {gate NAME} or {port NAME}
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms]} {
+        return [list port [[lindex $bterms 0] getName]]
+      }
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+      return [list gate [$inst getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "eco: clock net without a driver or port"
+}
+
 proc move_port_registers {block} {
   global reentry_nets
   set dbu [$block getDbUnitsPerMicron]
@@ -192,7 +215,7 @@ proc move_port_registers {block} {
   set registers {}
   foreach cell [lsort -unique [get_cells -quiet -of_objects $port_pins]] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[$inst findITerm CLK] ne "NULL"} {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       lappend registers $inst
     }
   }
@@ -238,18 +261,29 @@ proc move_port_registers {block} {
       lappend reentry_nets [[[$inst findITerm $pin] getNet] getName]
     }
     # Share the clock net of the nearest port register, whose arrival is
-    # near the mean
+    # near the mean, among those behind the same clock gate or port: a
+    # register taken onto another gate's clock would load only while that
+    # gate is open
+    set source [clock_source [$clock getNet]]
     set nearest [lindex [lsort -real -index 0 [lmap other $registers {
       if {$other eq $inst} continue
+      if {[clock_source [[$other findITerm CLK] getNet]] ne $source} continue
       lassign [$other getLocation] other_x other_y
       list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other
     }]] 0 1]
+    if {$nearest eq ""} {
+      error "eco: no port register behind [lindex $source 1] to share its clock with [$inst getName]"
+    }
     set clock_net [[$nearest findITerm CLK] getNet]
+    # Stand beside that register, so that its leaf net grows by a few um
+    # only; legalization finds the free site
+    $inst setLocation {*}[$nearest getLocation]
     lappend reentry_nets [[$clock getNet] getName] [$clock_net getName]
     $clock disconnect
     $clock connect $clock_net
-    puts [format "eco: moved %s to x %.1f, clocked with %s, %d buffers to its old place taken out" \
-      [$inst getName] [expr {$x / double($dbu)}] [$nearest getName] [llength $chain]]
+    lassign [$inst getLocation] x y
+    puts [format "eco: moved %s to %.1f %.1f, clocked with %s beside it, %d buffers to its old place taken out" \
+      [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$nearest getName] [llength $chain]]
   }
 }
 
@@ -292,10 +326,13 @@ proc eco_round {block round {repair 1} {cuts {}} {moves 0}} {
     set_case_analysis 0 [get_ports scan_en]
   }
   # Only the cells locked here are unlocked again: taps and end caps stand
-  # LOCKED from the floorplan and must keep their places.
+  # LOCKED from the floorplan and must keep their places. A cell that this
+  # round moved, such as a port register, is legalized with the new ones.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [$inst getLocation] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
