@@ -4,10 +4,10 @@ UPC engine plan
 ``upc`` is the un-permute and combine engine of an accelerator tile. It sits between the expert matrix
 array to the north and the vector unit to the south, takes output rows in expert order, scales each row by
 its gate weight, adds it into its token's accumulator and sends finished tiles south in token order. It is
-one flat hard macro on ASAP7 with sixteen ``fakeram7_256x256`` SRAMs and about 80,000 placed cells, closed
-at 847 ps at the SS corner (0.63 V, 100 C) with 5% OCV, with hold also met at FF. What you see at the ports
-and registers is in the UPC engine interface document, and the outcomes of colliding requests are given
-there too.
+one flat hard macro on ASAP7 with sixteen ``fakeram7_256x256`` SRAMs and about 80,000 placed cells as
+first planned (about 100,000 in the final layout, section "RTL freeze"), closed at 847 ps at the SS corner
+(0.63 V, 100 C) with 5% OCV, with hold also met at FF. What you see at the ports and registers is in the
+UPC engine interface document, and the outcomes of colliding requests are given there too.
 
 Targets
 -------
@@ -288,8 +288,8 @@ first pass to GDS and the whole sign-off runs (run table, rows from "Reset stage
 no RTL change. A later RTL change needs a reason from a report, a review or a failing test, named in its
 commit message.
 
-The frozen RTL gives this outline in the final layout of the second pass (run record "Second pass",
-build D):
+The frozen RTL gives this outline in the final layout of release 1.0 (``make signoff`` in a clean clone of
+commit ``414d24f``, run record "Release 1.0"):
 
 .. list-table::
    :header-rows: 1
@@ -297,13 +297,30 @@ build D):
    * - Item
      - Figure
    * - Die
-     - 767.448 x 129.600 um, 99,461 um2 (0.0995 mm2)
+     - 767.448 x 129.600 um, 99,461 um2 (0.0995 mm2), within the specification's goal of 99,500 um2
    * - Core
      - 765.29 x 127.44 um (6.0:1), 97,528 um2, 1.08 um from the die edge on every side
    * - Macros
-     - sixteen ``fakeram7_256x256``, 44,688 um2, one row at y = 22.8 um
+     - sixteen ``fakeram7_256x256``, 44,688 um2, one row at y = 28.224 um, 5.4 um north of the middle
    * - Utilization
-     - 56.0% of the core at synthesis (cells and macros, the floorplan's setting), 58.9% placed, 61.2% in
-       the final layout with taps, scan, port buffers, repair and the clock tree (fillers aside)
+     - 56.0% of the core at synthesis (cells and macros, the floorplan's setting), 58.9% placed, 60.7% in
+       the final layout with taps, scan, port buffers, repair and the clock tree (fillers aside; own
+       floorplan check)
    * - Cells
-     - 68,742 synthesized, 101,697 in the final layout (taps and fillers aside)
+     - 68,742 synthesized; 100,326 standard cells in the final layout without taps, 109,067 with taps,
+       end caps and the SRAMs (fillers aside)
+
+Planned size
+~~~~~~~~~~~~
+
+The plan expected about 80,000 placed cells. The block holds about 100,000 standard cells once placed,
+clocked and repaired, and that is the planned size from here on. Synthesis gives 68,742 cells, of which
+17,691 are registers, and the flow adds about 35,000 (run record "Closure", section "Cells by kind"):
+13,290 buffers of timing-driven placement on the high-fanout select, command and forward nets and the
+256-bit buses that reach all sixteen banks from the center column; 11,149 hold buffers, half of them on scan
+inputs between neighbouring flops of a chain that hang on different leaves of the tree; 4,643 setup
+repair cells; 3,576 repeaters for wire length, slew and load; 1,917 clock tree cells and 700 port buffers.
+The estimate of 80,000 left out most of the placement buffers that a 765 um wide block needs at 847 ps,
+and the hold buffers of the scan chains. ``LANES`` stays
+at 16: eight lanes would halve the throughput that the specification's goal requires. The specification's
+ceiling of 160,000 cells leaves room.

@@ -166,6 +166,20 @@ Fewer long nets after routing mean fewer cuts, and each cut that lands in a crow
 (one in build M went from +76 ps to -121 ps through its cut before the repair on extracted wires took it
 back). Build K's routing, with repair at 100 um in every round, left 18 nets to cut and lost nothing to
 them. The flow therefore keeps build K's tree and routing, and the ECO moves a far port register instead:
-before its first round, a port register more than 100 um from the center column moves to the column's
-edge at its height and hangs on the nearest leaf of the center tap's tree, and the round routes its nets
-and its old clock net again (build K2, ``upc17``, the ECO on build K's routed database).
+before its first round, a port register more than 100 um from the center column is moved, and the round
+routes its nets and its old and new clock nets again.
+
+The first version (build K2, ``upc17``, the ECO on build K's routed database, commit ``d0321cd``) moved
+``u_in.count_beat_in`` to the column's edge at its height and hung it on the clock net of the nearest
+port register. That register was ``u_in.g_entry[0].stored[77]``, behind the input entry's clock gate, so
+the moved register would have loaded only in cycles that accept a beat. Build K2 reached +6.2 ps setup
+and +9.4 ps hold, but the equivalence proof of its final netlist against the synthesized one ended with
+exit 2 and no proof, when the release run from a clean clone of that commit ran it (run record "Release
+1.0"). No proof had been run on build K2 before.
+
+The ECO now takes only a register behind the same clock gate or port (traced back through the tree's
+buffers and inverters), and puts the moved register beside it, so that its leaf net grows by a few um
+only. ``u_in.count_beat_in`` then stands beside ``u_in.in_ready`` at x 286.7 um, 60 um west of the
+column, on its leaf of ``clk``. The proof passes, the row input registers arrive at SS within 583.4 to
+602.5 ps (own clock check, late and derated; 583.2 to 602.5 ps in build K2), and the final setup is +5.5
+ps (+6.2 ps in build K2) with hold +9.4 ps. The release run made this layout (commit ``414d24f``).

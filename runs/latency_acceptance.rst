@@ -145,3 +145,20 @@ A copy of the passing logs with the ``LATENCY`` line removed from run ``apb`` fa
 Sign-off's function checks (lock, design, bench, coverage, mutants) passed at commit ``7e02f37``, with
 99.06% of lines and 98.31% of branches covered and 28 of 30 and 19 of 20 mutants caught, the same three
 survivors as before. Gate-level runs were not made, and no run measures the latency on a netlist.
+
+Judged against the specification
+---------------------------------
+
+The bound of 17 cycles is the interface document's, not the specification's: the requirements fix the
+latency from acceptance to write-back at no more than 10 cycles. Since commit ``f1cb157`` the check judges
+every accepted beat against those 10 cycles, prints the interface bound for the beats that waited for no
+release beside it, and fails. In the release run of release 1.0 (run record "Release 1.0") it printed:
+
+::
+
+  check_latency: every beat that waited for no release was written within the interface specification's 17 cycles of its acceptance (longest 17, run test_hazards); 30069 beats in 10 runs, of which 126 waited for a release
+  check_latency: FAIL the specification's 10 cycles from acceptance to write is exceeded in 5 of 10 runs, longest 429 cycles in run test_model_cases: test_hazards 309, test_out_stall 251, test_special 14, test_short_tiles 145, test_model_cases 429
+
+The miss is listed in ``signoff/pending``. Meeting 10 cycles for every beat would need the RTL to refuse a
+beat (hold ``in_ready`` low) while it would have to wait, instead of accepting it into the input register,
+so that the wait falls before acceptance; the RTL is frozen, and no such change was made.

@@ -245,3 +245,23 @@ cell area with taps and macros.
      - not recorded
      - not recorded
      - Bands across the macro row
+   * - Bands, build K2: build K's routed database with the far port register moved in the ECO onto the
+       clock of the nearest port register, which was behind the input entry's clock gate
+     - final (equivalence proof failed, exit 2)
+     - +6.2 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 59,159 um2
+     - Release 1.0
+   * - Release 1.0: build K's flow with the far port register beside, and on the clock of, a port
+       register behind the same clock gate or port (commit ``414d24f``, clean clone)
+     - final and whole sign-off
+     - +5.5 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 59,158 um2
+     - Release 1.0
