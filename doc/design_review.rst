@@ -65,23 +65,29 @@ protocol model (``make model``) or the layout run that covers the row, and says 
        between the north strip, the south strip and M6 over the macros.
      - Congestion at the channel ends at the first placed run (run record "First placement at full
        size", section Channel ends): 34 to 53% of the vertical tracks at the north ends and 65 to 85% at
-       the south ends, no routing cell over capacity. Detailed routing not yet run.
+       the south ends, no routing cell over capacity. The final layout of release 1.0 (run record
+       "Release 1.0"): at most 69% at any channel end on global routes, no routing cell over capacity, no
+       router violation, and sign-off's routing check found no open, short or rule violation among 105,428 signal nets.
    * - DR-9
      - With the SRAM clock one buffer early, an SLVT command or write register keeps -1 to 5 ps of hold
        at FF.
      - minor
      - The bank's command and write registers are kept out of SLVT.
-     - The Vt check (``make check-vt``) finds no SLVT among the 4,184 registers that drive the SRAMs on
-       the routed design; hold at FF is +6.7 ps on the router's extraction. Hold at FF in sign-off is
-       still open.
+     - The Vt check (``make check-vt``) finds no SLVT among the 4,184 registers that drive the SRAMs in
+       the final layout of release 1.0, and the clock check (``make check-clock``) finds every SRAM
+       clocked at least 42.3 ps before its registers at SS and 24.2 ps at FF. Hold at FF in the release
+       run's sign-off: +8.5 ps in both modes, on a scan chain hop in bank 1, not on an SRAM input (run record "Release 1.0").
    * - DR-10
      - A run of beats to one bank holds the seventh beat six times, so "exactly eight cycles" from
        acceptance is false.
      - minor
      - Latency counts from acceptance. A beat that waits for nothing takes W + 1 cycles, and the interface
        document bounds a held beat at 17 cycles (15 at 8 lanes) when no release wait is involved.
-     - The latency probe measures every beat in every bench run, and ``make check-latency`` fails above
-       the bound. Bench run ``hazards`` reaches 17 cycles with same-bank runs.
+     - The latency probe measures every beat in every bench run from its acceptance. ``make
+       check-latency`` judges every beat against the specification's 10 cycles and fails: 5 of the 10
+       bench runs exceed them (held beats up to 17 cycles in ``hazards``, release waits up to 429 in
+       ``model_cases``), which ``signoff/pending`` lists. Beats that wait for no release stay within the
+       interface document's 17 cycles (run records "Latency from acceptance" and "Release 1.0").
    * - R2-1
      - With a token count of 8 and one expert per token, the fourth fill goes to a tile that still holds
        the second fill and has not begun to drain, and tokens below the release count pass, so two fills

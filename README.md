@@ -3,86 +3,92 @@
 `upc` is the un-permute and combine engine of an accelerator tile. It takes the expert array's output
 rows in expert order, scales each row by its BF16 gate weight, adds it into its token's FP32 accumulator
 in one of sixteen SRAMs, and sends each finished tile of 128 tokens to the vector unit in token order,
-rounded to BF16. It is one flat hard macro on ASAP7, built for 847 ps at the SS corner, with an APB
-register block on its own 10 ns clock.
+rounded to BF16. It is one flat hard macro on ASAP7, 767.448 by 129.600 um, built for 847 ps at the SS
+corner, with an APB register block on its own 10 ns clock.
 
-![Routed block](doc/images/upc_routed.png)
+![Final layout of release 1.0](doc/images/upc_routed.png)
 
-The picture shows the final routed layout of the second pass (765 by 127 um core, run record "Second
-pass", build E), supply nets hidden: the sixteen SRAMs (light rectangles) stand in one row as eight facing
-pairs under the signal wires on M5 to M7, each bank's registers fill the channel between its pair, and the
-center column holds the multipliers, adders and output buffer, with the row input on the north edge and
-the output on the south. It was drawn by `make layout-image` from that build's final DEF.
+The picture is the final layout of release 1.0 (the release run below), supply nets hidden, drawn by
+`make readme-image` from that run's final DEF: the sixteen SRAMs (light rectangles) stand in one row,
+5.4 um north of the middle, as eight facing pairs under the signal wires on M5 to M7; each bank's
+registers fill the channel between its pair, with the read registers and accumulate gates in bands beside
+the read pins and the drain chain's gates in the south strip under the channel; the center column holds
+the multipliers, adders and output buffer, with the row input on the north edge and the output on the
+south.
 
 ## Status
 
-The sign-off command signs the block off: the third whole sign-off run, on the final layout of the second
-pass (build E), ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record N/A), both modes at SS, TT and FF (run record "Third whole sign-off run"). One target of the
-specification that the command does not measure is **missed**: 235 routed nets run over 150 um between
-drivers (the project's wire length check, listed in `signoff/pending`). The RTL is frozen (below). The flow
-runs from a clean checkout to GDS (`make signoff`), and CI runs it through detailed routing and the ECO.
+**Not signed off.** Release 1.0 is commit `414d24f`. The sign-off command passes it: the release run's
+whole sign-off run ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record N/A), both modes at SS, TT and FF. Two targets of the specification that the command does not judge
+are **missed**, and the project's own checks fail on them in the same run: 4 routed nets run over 150 um
+between drivers (longest 158.2 um), and beats that are held or wait for their token's release take more
+than the 10 cycles from acceptance to write-back (up to 17 held, up to 429 waiting for a release). Both
+are listed in `signoff/pending` with their causes. Every other own check passed on the same layout.
 
-Earlier whole runs: the first, on the first pass's layout, ended SIGNOFF FAIL (clock slew at TT, with the
-scan shift hold and the port buffers open); the second, on build E, ended with its session before its
-verdict. The block is one flat level, so flat timing is sign-off's own timing in these runs; there is no
-hierarchy to time across.
-
-Figures come from commit `757066b` (the flow scripts that made build E) and the runs named in each row (the
-table of runs, "Runs", in the runs folder). "Sign-off, third run" is `signoff run signoff/upc.toml -D
-layout=upc6 -j 12 --record` on the final layout of the second pass (build E, made by `make
-UPC_BUILD=build/upc6 build/upc6/final.gds` at that commit), the configuration's `layout` variable naming the
-results folder under `build/`; "build E" rows name the project's own checks on the same layout (run record
-"Second pass").
+Every figure below comes from one run, the **release run**: `make signoff` in a clean clone of commit
+`414d24f`, with `build/` linked to an empty folder, which built every stage from synthesis to GDS (the
+final layout, `build/upc/`), ran `signoff run signoff/upc.toml -D layout=upc -j 12 --record` on it to its
+end (folder `build/signoff/upc.full`) and the project's own checks beside it; then `make views` in that
+build (run record "Release 1.0", which compares its figures with this file's before it). "Sign-off" in
+the table names that sign-off run, and `make ...` an own check in the same build.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Main clock at SS, with OCV | 847 ps | worst setup slack +13.1 ps in func at SS (+146.8 ps at TT, +198.4 ps at FF); +6.95 ps on the router's extraction | sign-off, third run: slack | met |
-| Hold at FF, both modes | met | +10.2 ps at FF in func and in shift; +25.0 ps at SS and +16.1 ps at TT | sign-off, third run: slack | met |
-| Clock pin slew at TT | at most 60 ps (sign-off's bar on ASAP7) | 37.4 ps, no clock pin of 17,691 over (72.6 ps and 520 pins over on the first pass) | sign-off, third run: clocks | met |
-| Throughput, long workload | 1 beat per cycle | 1.0000 (one expert per token: 1.0000) | sign-off's bench, figure bench_beats_per_cycle | met on RTL |
-| Accept-to-write latency | at most 10 cycles | 9 cycles from acceptance on every beat of the workload runs; beats held for a repeated word or bank up to 17, the interface specification's bound for beats that wait for no release | `make check-latency`, every beat of the 10 bench runs | met on RTL for beats that are not held; held beats take up to 17 |
-| Outline and utilization | about 6:1, 56% | core 765.29 x 127.44 um (6.0:1); 56.0% at synthesis, 58.9% placed, 61.2% in the final layout | `make check-floorplan` on the placed and final DEF of build E | met |
-| SLVT share | at most 28% | 23.90% of 101,699 cells; none among the 4,184 registers that drive the SRAMs | `make check-vt`, build E | met |
-| Wire length between drivers | at most 150 um | 235 routed signal nets over 150 um, longest 229.2 um | `make check-wire-length`, build E | **missed** |
-| Clock tree | SRAMs one buffer early | SRAMs clocked at least 47.2 ps before their registers at SS and 24.3 ps at FF; skew at the port registers 35.0 ps (row input) and 30.6 ps (output stream) at SS; sign-off's port register skew of `clk` 34.2 ps at SS (at most 42.35 ps) | `make check-clock`, build E; sign-off, third run: clocks | met |
-| Static IR drop | at most 3% per rail | 1.03% on VDD (7.24 mV), 1.02% on VSS, each rail fed over its 108 pin shapes on M9 | sign-off, third run: ir | met |
-| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed (the deck on a fifth of the die's windows, markers only in the rules that stock blocks break too); LVS passed: no open among 106,808 nets, no short, wells tied to taps (metal traced to the cells' pins, the kit having no LVS deck) | sign-off, third run: drc, lvs | met |
-| Router DRC, overflow | none | 0 violations, no overflow | `make flow-ci`, build E | met on the router's checker |
-| Cells | about 80,000 placed | 68,742 synthesized, 101,699 in the final layout (port buffers, repair, tree and scan; taps and fill aside) | run record "Second pass" | 27% over the plan's estimate, within the specification's ceiling of 160,000 |
-| Coverage | 90% of lines and branches | 99.06% of lines (634 of 640), 98.31% of branches (232 of 236), from all bench runs together; no exclusion (sign-off leaves out 5 points in constant functions) | sign-off's coverage in the third whole run; also in CI | met |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off's mutants in every whole run; also in CI | met, three survivors listed below |
-| Equivalence of the last netlist | proved | final.v of build E proved equal to synth.v, and synth.v to the RTL (the equivalence checker, exit 0 in both jobs, scan_en held at 0) | `make equiv`; in CI on the ECO's netlist | met |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written from build E's final layout: LEF of 706 pins, 767.448 x 129.600 um; each corner's timing model written in a session of its own (setup +7.0 ps at SS, hold +9.8 ps at FF there) and read back with 706 pins | `make views UPC_BUILD=build/upc6` | written |
-| Early sign-off of constraints and taps | pass | SIGNOFF PARTIAL with every early check passed | `make signoff-early` on the placed design, in CI | met |
+| Main clock at SS, with OCV | 847 ps | worst setup slack +14.2 ps in func at SS (+134.7 ps at TT, +187.2 ps at FF) | sign-off: slack | met |
+| Hold at FF, both modes | met | +8.5 ps at FF in func and in shift; +28.3 ps at SS and +15.8 ps at TT | sign-off: slack | met |
+| Clock pin slew at TT | at most 60 ps (sign-off's bar on ASAP7) | 53.4 ps, no clock pin of 17,691 over | sign-off: clocks | met |
+| Port register skew | at most 42.35 ps (sign-off's bar) | `clk` 30.8 ps at SS, 31.3 ps at TT, 31.0 ps at FF, none of 850 port registers over | sign-off: clocks | met |
+| Throughput, long workload | 1 beat per cycle | 1.0000 (one expert per token: 1.0000) | sign-off's bench, figure `bench_beats_per_cycle` | met on RTL |
+| Accept-to-write latency | at most 10 cycles | 9 cycles on every beat of the workload runs; held beats up to 17 (`hazards`), beats that wait for their token's release up to 429 (`model_cases`); 5 of 10 bench runs over 10 | `make check-latency` | **missed** |
+| Die area (goal) | at most 99,500 um2 | 99,461 um2 (767.448 x 129.600 um) | sign-off: goals | met |
+| Outline and utilization | about 6:1, 56% | core 765.29 x 127.44 um (6.01:1); 56.0% at synthesis, 58.9% placed, 60.7% in the final layout | `make check-floorplan` on the final DEF; flow logs | met |
+| SLVT share | at most 28% | 23.93% of 100,326 cells; no register and none of the 4,184 SRAM input registers in SLVT | `make check-vt` | met |
+| Wire length between drivers | at most 150 um | 4 routed signal nets over 150 um, longest 158.2 um | `make check-wire-length` | **missed** |
+| Clock tree | SRAMs one buffer early | every SRAM clocked at least 42.3 ps before its registers at SS and 24.2 ps at FF | `make check-clock` | met |
+| Static IR drop | at most 3% per rail | 1.05% on VDD (7.34 mV), 1.10% on VSS (7.71 mV), each rail fed over its 108 pin shapes on M9 | sign-off: ir | met |
+| Power at TT | reported | 188.6 mW on the long workload (SRAMs 133.1 mW, an estimate) | sign-off: power | reported |
+| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed (markers only in the 15 rules that stock blocks break too, the deck on 201 of 1,001 windows); LVS passed: no open among 105,430 nets, no short, wells tied to taps (metal traced to the cells' pins, the kit having no LVS deck) | sign-off: drc, lvs | met |
+| Routing | no violation, no overflow | no open, short or rule violation among 105,428 signal nets; no global routing cell over capacity | sign-off: routing; flow logs | met |
+| Cells | about 80,000 placed | 68,742 synthesized, 100,326 standard cells in the final layout without taps (109,067 with taps, end caps and SRAMs) | `make cell-kinds` | 25% over the plan's first estimate, within the specification's ceiling of 160,000; planned size corrected in the plan |
+| Coverage | 90% of lines and branches | 99.06% of lines (634 of 640), 98.31% of branches (232 of 236); no exclusion (sign-off leaves out 5 points in constant functions) | sign-off: coverage; also in CI | met |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off: mutants; also in CI | met, three survivors listed below |
+| Equivalence of the last netlist | proved | `final.v` proved equal to `synth.v`, and `synth.v` to the RTL (exit 0 in both jobs, `scan_en` held at 0); sign-off's equiv and rtl checks passed too | `make equiv`; sign-off: equiv, rtl | met |
+| Scan | chains shift | 32 chains shift 17,666 flops, lengths 78 to 619 | `make check-scan` | met |
+| Four-state start | no unknown outputs | no unknown control output after reset, no unknown output after its first transfer | `make check-four-state` | met |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all written and read back; LEF of 706 pins, 767.448 x 129.600 um, M1 to M7 obstructed over the whole block; each corner's timing model in a session of its own (setup +5.5 ps at SS, hold +9.4 ps at FF there) | `make views` in the release run | written |
+| CI | about 30 minutes | 988 s from a fresh clone with an empty HOME (steps below) | `.ci/run` at commit `414d24f` | met |
 
-The second pass (run record "Second pass") addresses each miss of the first whole run: hold on the scan
-ports is timed in functional mode, so the flow repairs it; every data port has a buffer; the clock tree's
-leaves hold at most 16 sinks within 30 um, which brought the clock pin slew at TT from 72.6 to 37.4 ps; the
-ECO brings SLVT to 24% and keeps the taps fixed. The third pass (run record "Third pass") worked on the long
-nets: its build H leaves 74 instead of 235 and a whole sign-off run on it also ended SIGNOFF PASS (setup
-+8.4 ps, hold +5.9 ps), but it is not yet the final layout; its flow waits on branch `flow4`.
-
-Open items are listed with their figures in `signoff/pending`.
+Open items are listed with their figures in `signoff/pending`. The closure record (run record "Closure")
+gives the final layout's stages, cells by kind and worst paths, and the block note (`doc/block_note.rst`)
+the Vt mix, wire length, throughput, latency, power and IR drop.
 
 ### RTL freeze
 
-The RTL is frozen at commit `d9c7eac`, the last that changed `rtl/` or `design.json`; no run of the first
-or second pass called for an RTL change. Later RTL changes need a reason from a report, a review or a
-failing test, named in the commit. The frozen RTL gives a die of 767.448 x 129.600 um (99,461 um2) and a
-core of 765.29 x 127.44 um (97,528 um2, 6.0:1), with utilization of 56.0% at synthesis (cells and macros),
-58.9% placed and 61.2% in the final layout (taps, scan, port buffers, repair and the clock tree;
-fillers aside). The plan document gives the same figures in its section "RTL freeze".
+The RTL is frozen at commit `d9c7eac`, the last that changed `rtl/` or `design.json`; no run since called
+for an RTL change. Later RTL changes need a reason from a report, a review or a failing test, named in
+the commit. The frozen RTL gives a die of 767.448 x 129.600 um (99,461 um2, within the specification's
+goal of 99,500) and a core of 765.29 x 127.44 um (6.0:1), with utilization of 56.0% at synthesis (cells
+and macros), 58.9% placed and 60.7% in the final layout. The plan document gives the same figures in its
+section "RTL freeze".
 
 ### Known weaknesses
 
 Found by reasoning, by probes or by the runs, and not yet answered:
 
-- 235 routed nets run over 150 um between drivers (longest 229.2 um): drain chain hops of 80 to 95 um
-  between bank channels whose routes climb over the macros. Repair at 100 um leaves such hops whole, and
-  splitting them in the ECO cost 41 ps of setup. In the third pass (run record "Third pass"), build H kept
-  repair's splits at placement and cut them to 74 (longest 209.1 um), with the macro row moved 5.4 um north;
-  sign-off passes it, but it is not yet the final layout, and it still misses the target.
+- 4 routed nets run over 150 um between drivers (longest 158.2 um): accumulate read hops between
+  neighbouring channels whose routes jog over the macros for a free M6 track, where the ECO's cut finds
+  no site. Three attempts were made (run records "Third pass" and "Bands across the macro row").
+- Beats that are held for a repeated word or bank take up to 17 cycles from acceptance, and beats that
+  wait for their token's release have no bound (up to 429 cycles in bench run `model_cases`); the
+  specification asks for 10. The frozen RTL accepts such beats and holds them in the input register.
+- 5,181 hold buffers pad 3,700 of the 17,666 scan inputs (1.4 each), because the chains are stitched by
+  location before the clock tree exists and neighbours hang on different leaves (run record "Closure").
+  Stitching along the tree's leaves was not tried.
+- The ECO's first move of a far port register (commit `d0321cd`) hung it on a gated clock; the
+  equivalence proof of the final netlist found it in the first release attempt. The ECO now keeps a moved
+  register on its own clock gate or port, and the proof passes, but the move itself is checked only by
+  that proof and the clock check.
 - The wire length check measures a load that no wire of its net touches to the nearest point of the
   net's wires plus the gap, instead of failing it; opens are left to sign-off's LVS and the router's
   checks.
@@ -90,18 +96,12 @@ Found by reasoning, by probes or by the runs, and not yet answered:
   they can fire in the cycles before the reset synchronizer has asserted the logic reset.
 - The APB read tag never decides an outcome at the normal clock ratio, because the recovery wait after
   `presetn` alone already discards a stale response. No failing case exercises the tag.
-- A beat that waits for the release of its token, or sits behind one that does, has no latency bound:
-  the bench measures such waits (up to 429 cycles in bench run `model_cases`) but nothing judges them.
-  The bound of 17 cycles for the other beats comes from a search over the plan's hold rules in the
-  latency check, not from the RTL itself. The probe checks each beat's write edge and each hold's cause
-  against the RTL.
+- The bound of 17 cycles for beats that wait for no release comes from a search over the plan's hold rules
+  in the latency check, not from the RTL itself. The probe checks each beat's write edge and each hold's
+  cause against the RTL.
 - The latency probe reaches inside the design, which sign-off's bench may not do, so it is bound into the
   bench only by the make targets `sim`, `sim-lanes8`, `sim-four-state` and `check-latency`. Sign-off's
   bench runs do not measure latency.
-- The south channel ends of the banks use up to 88% of their vertical tracks on global routes, the
-  tightest place of the floorplan, and the routes of the south strip use 76% of its M4 tracks. A wider
-  south strip (build F of the third pass) took that to 66% but removed only 28 of the long nets, so the
-  strip's tracks are not their main cause.
 - Figures on paths through an SRAM rest on a typical-only model and are estimates.
 - Three mutants survive. Reading the RTL (not a proof) shows why no test reaches them: the valid bits of
   the multiplier's and the adder's first stage held at 1 change only which cycles their clock gates open,
@@ -129,16 +129,34 @@ The layout stages keep their order and 8 threads. Every step prints when it star
 (`ci: route passed in N s`), and a table of all steps ends the output.
 
 CI writes no final views. The netlist that it proves against `synth.v` is written from the ECO's database by
-the same command as `final.v`, and is `final.v` byte for byte (checked on builds E and H). CI also leaves out
-the channel usage report of placement (`LAYOUT_REPORTS=0`), which runs after the placed database is written,
-and gives sign-off 4 cores beside the 8 of the layout. The layout is the same as in any other build.
+the same command as `final.v`, and is `final.v` byte for byte (checked on builds E and H and on the release
+run). CI also leaves out the channel usage report of placement (`LAYOUT_REPORTS=0`), which runs after the
+placed database is written, and gives sign-off 4 cores beside the 8 of the layout. The layout is the same as
+in any other build.
 
-In a fresh clone of commit `b0d9b62` with an empty HOME, CI passed in 2,861 s (about 48 minutes) with 8
-layout threads, on a machine that was also running a whole sign-off run and a layout build, and reproduced
-build E's databases bit for bit. The steps that now leave its critical path took about 380 s of that run, so
-about 2,480 s (41 minutes) is expected on a like machine. That has not been timed yet, and it is still over the
-30 minutes aimed at: the flow from synthesis through the ECO took 2,240 s of that run, 1,584 s of it in
-routing. On a machine without the locked copy of the specification's limits, sign-off's lock check is N/A.
+In a fresh clone of commit `414d24f` with an empty HOME, `.ci/run` passed in 988 s (16.5 minutes) on 15
+cores, and its routed and ECO databases were bit for bit those of the release run. The machine ran nothing
+else but the release run's sign-off, one single-threaded step at a time. Each step's wall time, in seconds
+from the start of CI:
+
+| Step | Start | Wall time |
+|---|---|---|
+| synthesis (`synth`) | 0 | 47 |
+| sign-off's function checks (`function`) | 0 | 394 |
+| floorplan | 47 | 5 |
+| proof of `synth.v` against the RTL (`equiv-synth`) | 47 | 30 |
+| placement | 52 | 79 |
+| floorplan and scan check (`check-floorplan`) | 131 | 10 |
+| clock tree | 131 | 84 |
+| routing | 215 | 432 |
+| early sign-off (`signoff-early`) | 394 | 371 |
+| ECO | 647 | 186 |
+| ECO netlist | 833 | 1 |
+| routed design's check (`flow-ci`) | 833 | 15 |
+| proof of the ECO's netlist (`equiv-layout`) | 834 | 154 |
+
+Routing, the ECO and the last proof make the critical path. On a machine without the locked copy of the
+specification's limits, sign-off's lock check is N/A.
 
 Other targets:
 
@@ -151,7 +169,7 @@ Other targets:
 | `make eco` | the scripted ECO on the routed database: threshold voltage recovery, one round of repair, the repair on extracted wires |
 | `make build/upc/eco.v` | the netlist of the ECO's database, the same file as `final.v`, without the final views (as CI proves it) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run (about three hours) and the project's own checks: Vt share, wire length, clock skew and insertion, scan shift, four-state, latency, equivalence, floorplan on the final layout (outside CI) |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run (about three hours, 10,983 s in the release run) and the project's own checks: Vt share, wire length, clock skew and insertion, scan shift, four-state, latency, equivalence, floorplan on the final layout (outside CI) |
 | `make flow-ci` | the check of the ECO's routed database for unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router violations and slack |
 | `make signoff-early` | sign-off's early checks on the placed design |
 | `make checks` | the project's own checks (Vt, wire length, clock, scan, four-state, latency) |
@@ -166,7 +184,7 @@ Other targets:
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the plan, the interface specification, the design review table, the integration notes, the protocol models' notes |
+| `doc/` | the plan, the interface specification, the design review table, the integration notes, the block note, the protocol models' notes |
 | `rtl/`, `sim/` | the RTL, and simulation models of the SRAM and the clock gate cell |
 | `tb/`, `tests/cases/`, `model/` | the testbench, its generated cases, the reference model and case generator, the Murphi models |
 | `constraints/` | the SDC of the functional and scan shift modes |
