@@ -7,17 +7,19 @@ netlist, its parasitics and the SDC of each mode. These notes tell you how to pl
 power and time it in the tile. The ports and registers themselves are specified in the UPC engine interface
 document.
 
-The figures come from two runs, and each table names the one it comes from:
+The figures come from the release run of release 1.0 and its views, and each table names which of the two
+it comes from:
 
-* "Sign-off, build H" is the whole sign-off run on build H of the third pass (run record "Third pass",
-  section "Sign-off of build H"). Timing, clock arrival, power and IR drop come from it.
-* "Views, build E" are the views that ``make views`` wrote from build E, the final layout of the second
-  pass (run record "Second pass"), on branch ``views`` (commits ``4fc883b`` to ``c4c903f``). Pins, layers,
-  obstructions and scan chains come from them.
+* "Sign-off, release run" is the whole sign-off run that ``make signoff`` made in a clean clone of commit
+  ``414d24f`` (run record "Release 1.0", section "The run"). Timing, clock arrival, port register skew,
+  clock pin slew, port budgets, hold at the ports, power and IR drop come from it.
+* "Views, release run" are the views that ``make views`` wrote from the same build's final layout (run
+  record "Release 1.0", section "Views"). Pins, layers, obstructions, supply straps and the timing model
+  sessions come from them, and the scan chains from the same build.
 
 ``make note-figures`` prints the figures that these notes take from a sign-off run and a set of views
-(section Hand-off views), and its output for these two runs is kept in the excerpts folder of the run
-records. When the final layout changes, the figures are taken again from its own runs.
+(section Hand-off views), and its output for the release run and its views is kept in the excerpts folder
+of the run records. When the final layout changes, the figures are taken again from its own runs.
 
 Placement and pins
 ------------------
@@ -29,7 +31,7 @@ deep shape at the edge, on M5 on the north and south edges and on M4 on the west
 the pin centers along the edge, measured from the block's lower left corner. The buses of one edge are
 interleaved over the span that the table gives.
 
-.. list-table:: Pins by edge (views, build E)
+.. list-table:: Pins by edge (views, release run)
    :header-rows: 1
 
    * - Edge and layer
@@ -47,11 +49,11 @@ interleaved over the span that the table gives.
    * -
      - ``in_end``, ``in_ready``, ``in_token``, ``in_valid``
      - 10
-     - x = 355.020 to 355.980 um
+     - x = 350.700 to 351.756 um
    * -
      - ``in_gate``
      - 16
-     - x = 387.660 to 395.628 um
+     - x = 376.716 to 384.108 um
    * - South, M5
      - ``out_data``
      - 256
@@ -63,20 +65,20 @@ interleaved over the span that the table gives.
    * -
      - ``out_end``, ``out_ready``, ``out_token``, ``out_valid``
      - 10
-     - x = 357.132 to 358.092 um
+     - x = 357.036 to 357.996 um
    * - West, M4
      - ``apb_addr``, ``apb_rdata``, ``apb_wdata``, ``apb_sel``, ``apb_enable``, ``apb_write``,
        ``apb_ready``, ``apb_slverr``
      - 81
-     - y = 0.780 to 21.612 um
+     - y = 0.780 to 25.932 um
    * -
-     - ``rst_n``, ``presetn``, ``clk``, ``pclk``
+     - ``rst_n``, ``clk``, ``pclk``, ``presetn``
      - 4
-     - y = 10.764, 14.796, 15.660 and 15.756 um
+     - y = 15.468, 20.652, 26.028 and 26.508 um
    * -
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 65
-     - y = 107.820 to 128.748 um
+     - y = 113.292 to 122.508 um
 
 The abstract obstructs every metal layer from M1 to M9 over the whole block, with no cut-outs, so the tile
 cannot route across the block on any layer up to M9 and reaches each signal pin from outside the edge on the
@@ -93,7 +95,7 @@ edge to its registers, and the time that they take is what you balance the tile'
 measures it as the mean clock arrival at the block's registers, midway between early and late, and the port
 budgets count from it.
 
-.. list-table:: Clocks (sign-off, build H; arrival in functional mode)
+.. list-table:: Clocks (sign-off, release run; arrival in functional mode)
    :header-rows: 1
 
    * - Clock
@@ -105,19 +107,19 @@ budgets count from it.
    * - ``clk``
      - 847 ps, 10 ns in scan shift
      - ``BUFx4_ASAP7_75t_R``
-     - 556.7 ps
-     - 433.2 ps
-     - 363.1 ps
+     - 581.6 ps
+     - 450.4 ps
+     - 376.7 ps
    * - ``pclk``
      - 10 ns
      - ``BUFx4_ASAP7_75t_R``
-     - 172.8 ps
-     - 129.0 ps
-     - 105.0 ps
+     - 133.7 ps
+     - 94.3 ps
+     - 72.6 ps
 
 Drive each clock pin from a buffer no weaker than the one in the table. The registers behind the ports are
-clocked within 31.5 ps of the mean arrival of ``clk`` at SS and 25.7 ps at FF, and the worst clock pin slew
-at TT is 37.8 ps. The Liberty models carry the insertion delay of their own build's tree as clock tree path
+clocked within 30.8 ps of the mean arrival of ``clk`` at SS and 31.0 ps at FF, and the worst clock pin slew
+at TT is 53.4 ps. The Liberty models carry the insertion delay of their own build's tree as clock tree path
 arcs on ``clk`` and ``pclk``, so a tool that balances against the models uses the figures of the views it
 reads.
 
@@ -129,7 +131,7 @@ tile takes, from that arrival, to bring a signal to the pin. An output delay is 
 from the pin to its capturing register, setup included, before the next such arrival. In the written SDC
 each delay is given against the register whose clock arrives nearest the mean (``-reference_pin``).
 
-.. list-table:: Port budgets in functional mode (sign-off, build H, as it read the SDC)
+.. list-table:: Port budgets in functional mode (sign-off, release run, as it read the SDC)
    :header-rows: 1
 
    * - Ports
@@ -182,34 +184,36 @@ tile's side is no earlier than the block assumed. The block's budgets give a min
 port, so data may reach an input pin from the mean clock arrival on, and an outside register may need a
 block output to hold until that arrival.
 
-.. list-table:: Hold slack of the boundary paths at FF (sign-off, build H)
+.. list-table:: Hold slack of the boundary paths at FF (sign-off, release run)
    :header-rows: 1
 
    * - Paths
      - Worst hold slack
      - Where
    * - From any input pin
-     - 5.9 ps
-     - ``apb_sel`` to ``u_apb.u_bus.busy``, the block's worst hold
+     - 8.5 ps
+     - At least the block's worst hold, a scan chain hop in bank 1. The worst path reported from a pin
+       is ``apb_sel`` to ``u_apb.u_bus.busy``, at 11.9 ps
    * - To ``out_*``
-     - 49.9 ps
-     - ``out_data[43]``
+     - 77.2 ps
+     - ``out_data[86]``
    * - To ``in_ready``
-     - 114.4 ps
+     - 94.1 ps
      - ``in_ready``
    * - To ``apb_rdata``, ``apb_ready``, ``apb_slverr``
-     - 53.5 ps
-     - ``apb_rdata[25]``
+     - 53.2 ps
+     - ``apb_rdata[16]``
    * - To ``scan_out``
-     - 87.5 ps
+     - 81.7 ps
      - ``scan_out[1]``
 
-The slacks include the block's hold uncertainty of 8 ps. Leave this margin on the tile's side at FF, where it
-is smallest:
+Sign-off reports only the worst path at each endpoint, so a path from an input pin to an endpoint whose
+worst path starts inside the block is known only to keep the block's worst hold. The slacks include the
+block's hold uncertainty of 8 ps. Leave this margin on the tile's side at FF, where it is smallest:
 
-* At an input, the data from a launching register of the tile may arrive at most 5.9 ps before the block's
+* At an input, the data from a launching register of the tile may arrive at most 8.5 ps before the block's
   mean clock arrival. The tile's minimum delay from that register's clock to the pin must therefore cover
-  how far its clock leads the block's mean arrival, less 5.9 ps.
+  how far its clock leads the block's mean arrival, less 8.5 ps.
 * At an output, a capturing register of the tile may be clocked after the block's mean arrival by at most
   the slack in the table less its own hold time.
 
@@ -307,7 +311,7 @@ clocks at 10 ns, and hold ``scan_en`` low in functional mode. The scan flops are
 only an inverted output, so a chain inverts the data once per flop. ``scan_en`` also opens every clock gate
 and turns off the SRAMs, so a shift never writes an SRAM.
 
-.. list-table:: Scan chains (views, build E)
+.. list-table:: Scan chains (views, release run)
    :header-rows: 1
 
    * - Chains
@@ -341,27 +345,27 @@ Power
 
 The supply pins are on M9, so the tile's grid connects from above. Each rail has 36 straps on M9 that run
 from the south edge to the north edge, 1.6 um wide at a pitch of 21.6 um, the first ``VSS`` strap at
-x = 4.28 um and the first ``VDD`` strap at x = 7.48 um (views, build E). Each rail also has six pin shapes
+x = 4.28 um and the first ``VDD`` strap at x = 7.48 um (views, release run). Each rail also has six pin shapes
 on M8 at the west edge and six at the east edge. M8 and M9 carry only the grid.
 
-The block takes 191.5 mW at TT (0.7 V) on the long workload (``test=workload``, 8.80 us in functional mode),
-about 274 mA on each rail (sign-off, build H). Of this, 133.2 mW is the SRAMs, 32.9 mW combinational
-logic, 16.8 mW registers and 8.7 mW the clock trees. The SRAM figure rests only on what the macro's Liberty
+The block takes 188.6 mW at TT (0.7 V) on the long workload (``test=workload``, 8.80 us in functional mode),
+about 269 mA on each rail (sign-off, release run). Of this, 133.1 mW is the SRAMs, 30.5 mW combinational
+logic, 16.4 mW registers and 8.5 mW the clock trees. The SRAM figure rests only on what the macro's Liberty
 and the sign-off configuration (5 mW per macro) state, so power and IR drop are estimates. Glitch power is
 left out, because the activity comes from a simulation without cell delays.
 
-.. list-table:: Static IR drop at TT, with ideal supplies at the M9 pins (sign-off, build H)
+.. list-table:: Static IR drop at TT, with ideal supplies at the M9 pins (sign-off, release run)
    :header-rows: 1
 
    * - Rail
      - Worst drop inside the block
      - Left for the tile's grid within 3%
    * - ``VDD``
-     - 1.00% (6.99 mV)
-     - 2.00% (14.0 mV)
+     - 1.05% (7.34 mV)
+     - 1.95% (13.7 mV)
    * - ``VSS``
-     - 1.04% (7.28 mV)
-     - 1.96% (13.7 mV)
+     - 1.10% (7.71 mV)
+     - 1.90% (13.3 mV)
 
 The specification allows the block 3% per rail. Sign-off feeds each rail over its 108 M9 pin shapes at the
 full supply, so the drop of the tile's grid up to those pins adds to the figures above. If the block's
@@ -422,8 +426,8 @@ prints the figures of these notes from a whole sign-off run and that summary, an
      - ``upc_ss.spef``, ``upc_ff.spef``
      - Extraction of the routed wires with the kit's rules, in each corner's session
      - Named by corner, for use with that corner's libraries
-     - An RC corner of their own. The kit has one set of rules, so the two files differ only in a few
-       hundred values in the sixth digit
+     - An RC corner of their own. The kit has one set of rules, so every net has the same total
+       capacitance in both files, and only 57 of the 105,315 nets are split into nodes differently
    * - SDC
      - ``upc_func.sdc``, ``upc_shift.sdc``
      - The block's constraints of each mode as the timer read them, with the port budgets resolved against
@@ -432,10 +436,11 @@ prints the figures of these notes from a whole sign-off run and that summary, an
      - Nothing of the block's own. They name the block's inner registers, so they serve only with its
        netlist
 
-In the views of build E each timing model session timed the block on its own extraction at setup +7.0 ps
-and hold +25.8 ps at SS, and at setup +194.5 ps and hold +9.8 ps at FF. The LEF check found 706 pins (704
-signal pins and the two rails) of 767.448 by 129.600 um, 285 on the north edge, 269 on the south edge and
-150 on the west edge, and M1 to M9 obstructed over the whole block.
+In the views of the release run each timing model session timed the block on its own extraction at
+setup +5.5 ps and hold +27.9 ps at SS, and at setup +208.1 ps and hold +9.4 ps at FF. The LEF check found
+706 pins (704 signal pins and the two rails) of 767.448 by 129.600 um, 285 on the north edge, 269 on the
+south edge and 150 on the west edge, and M1 to M9 obstructed, of which it checks M1 to M7 over the whole
+block.
 
 Note the following limits of the views:
 
