@@ -283,4 +283,7 @@ Open
   (``signoff/pending``).
 * The hold buffers on scan inputs (run record "Closure", section "Cells by kind").
 * The ECO's move of a far port register is checked only by the equivalence proof and the clock check.
+* OpenROAD's ``drt::check_drc`` on the final DEF, run by hand on the strip from x 212 to 348 um, reported
+  321 markers (307 already in the routed DEF before the ECO), where the router's own check reports none
+  and sign-off's routing check passed; not looked into further.
 * The other known weaknesses that the README lists.

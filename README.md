@@ -89,6 +89,11 @@ Found by reasoning, by probes or by the runs, and not yet answered:
   equivalence proof of the final netlist found it in the first release attempt. The ECO now keeps a moved
   register on its own clock gate or port, and the proof passes, but the move itself is checked only by
   that proof and the clock check.
+- OpenROAD's own design rule check of detailed routes (`drt::check_drc`), run by hand on the final DEF
+  of the release run in the strip from x 212 to 348 um, reported 321 markers (end-of-line keep-out, metal
+  and corner spacing, minimum width on M1 to M6), 307 of them already in the routed DEF before the ECO.
+  The router's own check reports none on the same databases, and sign-off's routing check passed. The
+  markers were not looked into further, and the rest of the die was not probed.
 - The wire length check measures a load that no wire of its net touches to the nearest point of the
   net's wires plus the gap, instead of failing it; opens are left to sign-off's LVS and the router's
   checks.
