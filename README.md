@@ -31,7 +31,8 @@ Every figure below comes from one run, the **release run**: `make signoff` in a 
 final layout, `build/upc/`), ran `signoff run signoff/upc.toml -D layout=upc -j 12 --record` on it to its
 end (folder `build/signoff/upc.full`) and the project's own checks beside it; then `make views` in that
 build (run record "Release 1.0", which compares its figures with this file's before it). "Sign-off" in
-the table names that sign-off run, and `make ...` an own check in the same build.
+the table names that sign-off run, and `make ...` an own check in the same build. Only the CI row comes
+from another run, which it names.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
