@@ -39,9 +39,26 @@ under 85 ``clk`` periods, which both modes meet.
 Row input
 ---------
 
-A beat is transferred on a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are both high.
-``in_ready`` comes straight from a flop, and the engine places no rule on what you offer in cycles without
-a transfer.
+A beat is transferred on a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are both high. The
+engine takes a beat only when it can go straight into the pipeline, so every wait falls before the transfer
+and no beat waits inside the engine after it. Whether the beat you offer can go in depends on its token and
+chunk, so ``in_ready`` depends on the offer in the same cycle:
+
+::
+
+  in_ready = ready AND NOT (in_valid AND match)
+
+Ready is the engine's registered readiness and comes from a flop. Match compares ``in_token`` and
+``in_chunk`` with registered state of the engine and is defined in section "Accumulation and tiles".
+``in_ready`` depends in the same cycle on ``in_valid``, ``in_token`` and ``in_chunk`` and on nothing else
+that you drive, so ``in_data``, ``in_gate`` and ``in_end`` do not reach it. Because the match is gated with
+``in_valid``, ``in_ready`` is known while ``in_valid`` is low, even when the header is unknown.
+
+As in any valid/ready interface, the expert array must not make ``in_valid``, ``in_token``, ``in_chunk``,
+``in_end``, ``in_gate`` or ``in_data`` depend on ``in_ready`` in the same cycle, which would close a loop
+through the engine. Beyond that, the engine places no rule on what you offer in cycles without a transfer.
+A refused beat leaves nothing behind in the engine, so you may offer it again, withdraw it or offer another
+beat in its place.
 
 .. list-table:: Row input ports
    :header-rows: 1
@@ -81,17 +98,20 @@ a transfer.
 
 A row of the expert array is eight beats of one token, and a well-formed row sends them in chunk order.
 Every beat carries its own token and chunk, so the engine accepts any chunk order and any number of beats
-for one token and chunk, including beats that follow each other on consecutive cycles. Each beat adds the
-product of its elements and its gate into the word (token, chunk) of the tile being filled. The beat with
-``in_end`` is the last beat of that tile, and the next beat goes to the other tile.
+for one token and chunk, including beats offered on consecutive cycles, which may be refused for a cycle.
+Each beat adds the product of its elements and its gate into the word (token, chunk) of the tile being
+filled. The beat with ``in_end`` is the last beat of that tile, and the next beat goes to the other tile.
 
-``in_ready`` is low while any of these holds:
+Ready is low while any of these holds:
 
 - the ``clk`` domain is in reset,
 - the clear sweep after ``rst_n`` is running (256 cycles),
 - no configuration has arrived from the ``pclk`` domain since ``rst_n`` ended,
 - ``ENABLE`` is 0 in the main domain's copy of the configuration,
-- the two-entry input register is full because beats are waiting (see Accumulation).
+- at 8 lanes, the cycle after a transfer, in which the engine takes the second half of that beat.
+
+A cycle in which you offer a beat while ready is high and the beat is refused for a match is counted in
+REFUSED_CYCLES.
 
 Output stream
 -------------
@@ -167,42 +187,86 @@ For example, element 0x0040 (2^-127) times gate 0x4300 (128) gives 0x03800000 (2
 Accumulation and tiles
 ----------------------
 
-The engine holds two tiles of 128 tokens by eight chunks. The fill tile is tile 0 after ``rst_n`` and
-changes when a beat with ``in_end`` issues. A finished tile waits until the write of its last beat has
-landed and then drains: the engine reads its words in order, sends the first N tokens and writes zero to
-all 128 tokens. A token of a draining tile is released once its eight zero-writes have landed, and tokens
-are released in order.
+The engine holds two tiles of 128 tokens by eight chunks. Bank b holds chunk b of both tiles. The fill tile
+is tile 0 after ``rst_n`` and changes at the edge that accepts a beat with ``in_end``, so the beat you offer
+in the next cycle already belongs to the other tile. A finished tile waits until the write of its ``in_end``
+beat has landed and then drains: the engine reads its words in order, sends the first N tokens and writes
+zero to all 128 tokens. Drains run one at a time, in the order in which their ``in_end`` beats were
+accepted.
 
-Requests that meet on one word or one bank have these outcomes.
+Each tile has an acceptance limit, a registered token count. A beat whose token is not below the limit of
+the fill tile is refused, because its word may still hold a previous fill's sum.
 
-.. list-table:: Requests that meet
+.. list-table:: Acceptance limit of a tile
    :header-rows: 1
+
+   * - Tile
+     - Limit
+   * - Holds nothing unsent (after ``rst_n``, or once its drain has finished)
+     - 128
+   * - From the acceptance of its ``in_end`` beat until its drain starts, whether the drain waits for the
+       ``in_end`` write or is queued behind the other tile's drain
+     - 0
+   * - Draining
+     - Tokens that the drain has fully zeroed, counted once all eight zero-writes of a token have landed.
+       It rises by one token at a time, in token order, and reaches 128 when the drain finishes.
+   * - Ended again while the drain of its previous fill still runs
+     - 0 until its own drain starts. The releases of the earlier drain do not raise it.
+
+Match is decided for the beat B that you offer. Let n be the number of edges by which an older beat A
+issues ahead of the edge at which B would issue if it were accepted now. Every accepted beat issues at the
+next edge, so n is also the number of edges from the acceptance of A to the edge that would accept B, and A
+accepted at the previous edge is n = 1. The key of a beat is its tile, token and chunk, and its
+bank is its chunk. A beat offered after an ``in_end`` beat has the other tile in its key. W is the write
+edge of section "Latency", 8 at 16 lanes and 9 at 8 lanes.
+
+.. list-table:: Requests that meet on one word or bank
+   :header-rows: 1
+   :widths: 40 60
 
    * - Case
      - Outcome
-   * - Two beats for the same token and chunk close together
-     - The later beat adds to the sum of the earlier one, exactly as if they came far apart. The engine
-       either forwards the earlier sum or holds the later beat for one cycle. Only timing differs.
-   * - Two beats for the same chunk whose read and write would meet on the bank (the later beat issues six
-       cycles after the earlier at 16 lanes, seven at 8 lanes)
-     - The later beat is held one cycle. Only timing differs.
-   * - A beat for a token of a tile that is waiting to drain or still draining
-     - The beat waits in the input register until that tile's own drain has released the token, and the
-       beat then adds into zero. A fill is never added to a previous fill's sums.
+   * - Same key, n = 1 (16 lanes only, because at 8 lanes ready is low in that cycle)
+     - B is refused, because A's sum is not ready for B's adder. Offered again in the next cycle, B meets
+       A at n = 2.
+   * - Same key, n = 2 to W-3 (2 to 5 at 16 lanes, 2 to 6 at 8 lanes)
+     - B is accepted and adds to A's sum, which the engine forwards. When several beats match, the
+       youngest one's sum is taken, so B adds to the sum of every earlier beat of its word.
+   * - Same bank, n = W-2 (6 at 16 lanes, 7 at 8 lanes), any tile and token, the same key included
+     - B is refused, because its read would meet A's write on the single port of the bank. Offered again
+       in the next cycle, B meets A at n = W-1.
+   * - Same bank with another key, n = 1 to W-3
+     - None. The reads and writes of A and B fall on different edges.
+   * - Same key or bank, n of W-1 or more
+     - None. A has written before B reads.
+   * - B's token is not below the acceptance limit of the fill tile
+     - B is refused until the limit has risen above its token, that is until the drain of that tile has
+       zeroed the token. A fill is never added to a previous fill's sums.
+   * - B offered right after an ``in_end`` beat A, in the next cycle at 16 lanes and the next but one at
+       8 lanes (design review DR-11)
+     - B belongs to the other tile. It is compared with that tile's limit, and it never matches A's key.
+       With ``out_ready`` low and the other tile still draining, B is refused while its token is not yet
+       zeroed.
+   * - Two ``in_end`` beats accepted back to back, then B for a token of the first tile (DR-12)
+     - B is refused. The first tile has finished and its limit stays 0 until its drain starts, so the
+       tile takes no beat on a token that it has not yet sent.
    * - A tile finishes while the other tile still waits to drain or drains
-     - Its drain is queued. Drains run one at a time, in the order their tiles finished.
+     - Its drain is queued, and its limit stays 0 until that drain starts.
    * - Drain and accumulate on one bank
      - The accumulate goes first and the drain takes another cycle. Only timing differs.
    * - ``out_ready`` low for a long time
-     - The output buffer fills, the drain stops, beats that wait for release back up to the input, and
-       ``in_ready`` falls. Nothing is lost, and the engine resumes when ``out_ready`` rises.
+     - The output buffer fills and the drain stops. Beats for tokens below the limit of the fill tile are
+       still accepted, and beats for tokens that wait for the drain are refused. Nothing is lost, and the engine resumes
+       when ``out_ready`` rises.
 
-The drain reads its words in a fixed order and uses only banks that the accumulate leaves free, so a stream
-that keeps hitting one bank delays the drain there. Such a delay ends at the latest when the stream reaches
-a token that waits for release.
+A refused beat is not in the engine and reserves no bank, so the drain is never kept from the word that
+would release it. The drain reads its words in a fixed order and uses only banks that the accumulate leaves
+free, so a stream that keeps hitting one bank delays the drain there, until the stream turns to another bank
+or reaches a token that the drain has not yet zeroed.
 
 With well-formed rows and ``out_ready`` high, the engine takes one beat in every cycle, and the drain runs
-at one word per cycle beside it.
+at one word per cycle beside it. Beats of one bank in well-formed rows are eight beats apart, so they are
+never refused for a word or a bank.
 
 The sizing parameter ``LANES`` in ``upc_pkg`` is 16 or 8. At 8 lanes a beat takes two cycles, so the peak
 rate is one beat every two cycles. Results are the same at both sizes.
@@ -210,56 +274,19 @@ rate is one beat every two cycles. Results are the same at both sizes.
 Latency
 -------
 
-A beat's latency counts from the edge that accepts it to the edge at which its bank stores its sum. A beat
-that finds the input and issue registers free moves into the issue register at the next edge and is
-written W edges later, where W = 7 + 16 / ``LANES``, so its latency is W + 1: 9 cycles at 16 lanes and 10
-at 8 lanes. Well-formed rows never hold, so at 16 lanes every beat of them whose token is already released
-takes exactly 9 cycles.
+A beat's latency counts from the edge that accepts it to the edge at which its bank stores its sum. Every
+accepted beat enters the issue register at the next edge and is written W edges later, where
+W = 7 + 16 / ``LANES``. Its latency is therefore exactly W + 1: 9 cycles at 16 lanes and 10 at 8 lanes. This
+holds for every accepted beat, for any order of tokens and chunks, repeated and back-to-back beats, gaps
+between beats, any ``out_ready`` pattern, any state of the drain and changes of ``ENABLE``, because every
+wait falls before acceptance. The requirements fix the latency from acceptance to write-back at no more
+than 10 cycles, which leaves one cycle at 16 lanes and none at 8 lanes. A beat that is dropped by ``rst_n``
+is never written.
 
-Any wait before the beat leaves the issue register adds to this. The requirements fix the latency from
-acceptance to write-back at no more than 10 cycles. Beats that find the registers free meet that, but a
-held beat can take up to 17 cycles and a beat that waits for its token's release has no bound, so the
-latency check fails on the bench runs that hold beats, and the miss is listed in ``signoff/pending``.
-
-.. list-table:: Waits before issue
-   :header-rows: 1
-
-   * - Wait
-     - Cycles
-   * - Behind another beat: the beat was accepted while one beat waited in the issue register and another
-       in the input register
-     - 1
-   * - Hold for a beat of the same token and chunk that issued one cycle earlier
-     - 1 for each such beat
-   * - Hold for a beat of the same chunk that issued W - 2 cycles earlier
-     - 1 for each such beat
-   * - At 8 lanes, the second half of the beat ahead
-     - 1
-   * - The token waits for release by the drain of its tile
-     - until the drain has zeroed the token
-
-A beat that waits for no release is written at most 17 cycles after its acceptance at 16 lanes, and 15 at
-8 lanes, provided that no beat ahead of it waited for a release while it was waiting too. This covers any
-order of tokens and chunks, repeated and back-to-back beats, gaps between beats, any ``out_ready`` pattern
-and changes of ``ENABLE``. A release wait is not bounded, because the drain reaches a token only as fast as
-the vector unit takes words, and a beat that is dropped by ``rst_n`` is never written.
-
-The bound is W + 1 plus the worst extra wait. A beat is held at most W - 2 cycles in a row, because each
-hold for the bank needs a beat of that bank that issued W - 2 cycles earlier, and no beat leaves the issue
-register while one is held. A long hold also empties the scoreboard behind it, so the beats that follow are
-held less. The worst case at 16 lanes starts with five beats of one chunk that issue back to back, with
-alternating tokens so that none holds the next. Three beats of the last one's token and chunk follow. The
-first of the three is held once for its word and then five times for its bank, and the third is accepted at
-the edge that ends that first hold. The third beat then waits 8 cycles: five bank holds, one word hold each
-for itself and the beat ahead of it, and one cycle behind another beat. Its latency is 9 + 8 = 17. At 8
-lanes beats issue at most every second cycle, so fewer of them fit in the scoreboard's window, and the worst
-wait is 5 cycles, for 10 + 5 = 15.
-
-The latency check derives both figures by searching every sequence of beats and idle cycles at the row
-input, with a beat ahead allowed to wait for a release in any cycle. Two tokens in each of two chunks give
-every relation that the hold rules compare. The search uses ``WRITE_EDGE``, ``SAME_BANK_HOLD`` and
-``BEAT_CYCLES`` from ``upc_pkg``, and the check judges the latency that the testbench measures for every
-beat of every bench run.
+The cycles in which you offer a beat before it is accepted are not part of its latency. A refusal for a
+word or a bank lasts one cycle for each beat that it meets, and a refusal for the acceptance limit lasts
+until the drain has zeroed the token, which takes as long as the vector unit takes to accept the words
+ahead of it.
 
 APB
 ---
@@ -353,11 +380,11 @@ ignored.
      - 0
      - Words with ``out_end`` that were taken
    * - 0x020
-     - HOLD_CYCLES
+     - REFUSED_CYCLES
      - RO
      - 0
-     - Cycles in which a beat waits in the input register to issue (at 8 lanes, the second cycle that
-       every beat takes is not counted)
+     - Cycles in which a beat is offered and refused for a match, while ready is high (cycles in which
+       ready is low are not counted)
    * - 0x024
      - FORWARDS
      - RO
@@ -468,5 +495,11 @@ Timing at the ports
      - 4 fF
 
 Budgets count from the mean clock arrival at the registers. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and
-clocks by ``BUFx4_ASAP7_75t_R``. Every input is registered before it is used, except ``out_ready``, which
-drives the output register's load and the output buffer's pop directly.
+clocks by ``BUFx4_ASAP7_75t_R``. Every input is registered before it is used, with two exceptions.
+``out_ready`` drives the output register's load and the output buffer's pop directly. ``in_valid``,
+``in_token`` and ``in_chunk`` reach ``in_ready`` through the match in the same cycle.
+
+The arc from ``in_valid``, ``in_token`` and ``in_chunk`` to ``in_ready`` is timed within the row budgets,
+with no timing exception: an input that changes 340 ps after the edge must settle ``in_ready`` 340 ps
+before the next edge. After 25 ps of uncertainty this leaves 847 - 340 - 340 - 25 = 142 ps for the path
+through the engine, which is derated by 5% like every other path, so about 135 ps of cell and wire delay.

@@ -44,8 +44,7 @@ Targets
    * - Throughput
      - one beat per cycle on the long workload, with the drain running beside it
    * - Accept-to-write latency
-     - at most 10 cycles from acceptance for a beat that waits for nothing, and for a held beat the bound
-       in the UPC engine interface document
+     - at most 10 cycles from acceptance for every beat
 
 Units
 -----
@@ -56,10 +55,9 @@ Units
    * - Unit
      - Contents
    * - ``upc_in``
-     - two-entry skid register on the row input
+     - refusal of the offered beat, one-entry input register
    * - ``upc_issue``
-     - issue register, hazard check, scoreboard of beats in flight, tile release wait, accumulate bank
-       commands
+     - issue register, scoreboard of beats in flight, forward select, accumulate bank commands
    * - ``upc_mul``
      - ``LANES`` BF16 multipliers, two stages and a product register, products exact in FP32
    * - ``upc_bank`` (x8)
@@ -84,12 +82,13 @@ above the planned size.
 Pipeline
 --------
 
-A beat that finds the registers free enters the issue register at the edge after it is accepted and is
-written into its bank W edges later, where W = 7 + 16 / ``LANES`` (8 at 16 lanes, 9 at 8 lanes). From
-acceptance that is W + 1 edges, so at 16 lanes the limit of 10 cycles leaves one edge in reserve for a bus
-trip that does not fit a cycle after placement, and at 8 lanes none. A beat that is held waits in the issue
-register, outside the scoreboard's window, and every cycle it waits adds to its latency. The UPC engine
-interface document bounds that total in its section "Latency".
+A beat is accepted only when it can issue at once, so every wait falls before acceptance. The engine
+compares the offered beat's token and chunk with the beats ahead of it and drops ``in_ready`` on a match.
+An accepted beat enters the input register, moves to the issue register at the next edge (edge 0 below)
+and is written into its bank W edges later, where W = 7 + 16 / ``LANES`` (8 at 16 lanes, 9 at 8 lanes).
+Every beat is therefore written exactly W + 1 cycles after the edge that accepts it, 9 at 16 lanes and
+10 at 8 lanes, against the limit of 10 cycles from acceptance. At 16 lanes one edge stays in reserve for a
+bus trip that does not fit a cycle after placement.
 
 .. list-table:: Edges at 16 lanes
    :header-rows: 1
@@ -97,9 +96,12 @@ interface document bounds that total in its section "Latency".
    * - Edge
      - Place
      - Work
+   * - -1
+     - center, north
+     - beat accepted into the input register; its refusal was decided on the ports in this cycle
    * - 0
      - center, north
-     - beat in the issue register, hazard check
+     - beat in the issue register, forward select
    * - 1
      - bank
      - read command in the bank's command register; raw data held in the center
@@ -125,26 +127,45 @@ interface document bounds that total in its section "Latency".
      - bank
      - SRAM writes the sum
 
-The hazard check compares the waiting beat B with each older beat A in flight, n stages ahead of it. The
-key is tile, token and chunk, and the bank is the chunk.
+The refusal compares the offered beat B with each older beat A, where n is the number of edges by which A
+issues ahead of the edge at which B would issue if it were accepted now. The key is tile, token and chunk,
+and the bank is the chunk.
 
-.. list-table:: Hazard table
+.. list-table:: Refusal and forwarding
    :header-rows: 1
 
    * - Case
      - Action
    * - n = 1, same key
-     - hold B one cycle, because A's sum is not ready for B's adder
+     - refuse B this cycle, because A's sum is not ready for B's adder
    * - n = 2 to W-3, same key
-     - forward A's sum from stage 4+n, the youngest match winning
+     - accept B and forward A's sum from stage 4+n, the youngest match winning
    * - n = W-2, same bank
-     - hold B one cycle, because B's read would meet A's write on the single port
+     - refuse B this cycle, because B's read would meet A's write on the single port
    * - n >= W-1
      - none, because A has written before B reads
+   * - B's token not below the acceptance limit of the tile that B would enter
+     - refuse B this cycle, because the word still holds a sum of the tile's previous fill
 
-The forward select is decided at edge 0 and travels with the beat, so the adder's operand mux has a
-registered select. The center keeps each sum from stage 6 to stage W+1. Well-formed rows place beats of
-one bank eight cycles apart, so they never hold and never forward.
+Every beat that B is compared with was accepted before B is offered, so the refusal reads only registers
+and B's ``in_valid``, ``in_token`` and ``in_chunk``. ``in_ready`` is the registered readiness (out of
+reset, clear sweep done, configuration arrived, ``ENABLE`` set, and at 8 lanes not the cycle after an
+acceptance) and not (``in_valid`` and a match). Gating the match with ``in_valid`` keeps ``in_ready`` known
+while an idle header is unknown. The expert array must not make ``in_valid`` or the header depend on
+``in_ready``.
+
+This makes a combinational path from the row input pins to ``in_ready``: a ten-bit equality, a bank
+select of three bits and an eight-bit compare with a registered limit. It is timed within the row budgets
+at both ends with no exception. 847 - 340 - 340 ps less 25 ps of uncertainty leaves 142 ps, and the 5%
+derate and the input driver bring that to about 110 ps for the logic, the pin wires and the output
+driver. The pins of ``in_valid``, ``in_token``, ``in_chunk`` and ``in_ready`` stand within 6 um of each
+other in the middle of the north edge of the center column, with the refusal logic under them. The pin is
+driven from a copy of the refusal state of its own, and the engine's accept (input register load,
+scoreboard, counters and the readiness flops) takes a second copy, so that its load stays off the port
+path. The forward select for n = 2 to W-3 is decided from the input register, off that path, and travels
+with the beat, so the adder's operand mux has a registered select. The center keeps each sum from stage 6
+to stage W+1. Well-formed rows place beats of one bank eight cycles apart, so they are never refused for a
+match and never forward.
 
 Banks, drain and tiles
 ----------------------
@@ -152,21 +173,24 @@ Banks, drain and tiles
 Bank b holds chunk b. Its two macros hold lanes 0 to 7 and 8 to 15 of a word, and the address is the tile
 bit above the token. Each edge the center sends every bank one command (idle, accumulate read, drain read,
 write sum, write zero) with its address. The accumulate's read and write take two banks per cycle, and
-the drain takes its reads and zero-writes from the other six. The drain avoids the bank of the beat at edge
-0 whether or not that beat is held, so it never waits on the comparators. A beat that waits for its token
-to be released reserves no bank (DR-1).
+the drain takes its reads and zero-writes from the other six. The drain avoids the bank of the beat in the
+issue register, so it never waits on the comparators. A refused beat is not in the engine and reserves no
+bank, so the drain can never be kept from the word that would release it (DR-1).
 
-Each tile has a drain-pending state and a release count. A tile becomes pending when its ``in_end`` beat
-issues and drains once that beat's write has landed. The drain reads tokens 0 to 127 by chunk, sends the
-first N tokens rounded to BF16, zeroes every word and raises the release count as each token's eight
-zero-writes land. A beat for token x of a tile waits while x is not below that tile's release count, which
-is 0 from the issue of the tile's ``in_end`` beat until its own drain releases the token. Drains run one at
-a time in the order their tiles finished (R2-1).
+The tile that an offered beat would enter is the fill tile, a register that flips at the acceptance of an
+``in_end`` beat, because the beat offered in the next cycle already belongs to the other tile (DR-11). Each
+tile has a registered acceptance limit. It is 128 while the tile holds nothing unsent, 0 from the
+acceptance of its ``in_end`` beat until its drain starts, whether that drain is queued behind the other
+tile's or not (DR-12), and the drain's count of fully zeroed tokens after that. A beat for token x is
+refused while x is not below the limit of the tile that it would enter. A tile becomes pending for its
+drain when its ``in_end`` beat issues and drains once that beat's write has landed. The drain reads tokens
+0 to 127 by chunk, sends the first N tokens rounded to BF16, zeroes every word and raises the count as each
+token's eight zero-writes land. Drains run one at a time in the order their tiles finished (R2-1).
 
 The drain reads only when the six-entry output buffer has a free entry, and the credit returns on the edge
 that takes a word, so the drain runs at one word per cycle while ``out_ready`` stays high. A 128-token tile
 with two experts per token is 2,048 beats and drains in 1,024 cycles, half of the fill time. With one
-expert per token fill and drain take the same time, and the release count lets the next fill of a tile start
+expert per token fill and drain take the same time, and the zeroed count lets the next fill of a tile start
 on tokens already zeroed (DR-3).
 
 Floorplan

@@ -1,7 +1,7 @@
 # Protocol models
 
 MODEL_BUILD := $(BUILD)/model
-MODEL_THREADS := 2
+MODEL_THREADS := 4
 MODEL_TIMEOUT_S := 900
 MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection off --pack-state off --colour off
 MODEL_CFLAGS := -O2 -mcx16

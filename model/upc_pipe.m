@@ -7,7 +7,7 @@ const
   WRITE_EDGE: 7 + BEAT_CYCLES;
   FORWARD_FIRST: 2;
   FORWARD_LAST: WRITE_EDGE - 3;
-  SAME_BANK_HOLD: WRITE_EDGE - 2;
+  SAME_BANK_REFUSE: WRITE_EDGE - 2;
   HISTORY_LAST: WRITE_EDGE + 1;
   SELECT_EDGE: 4;
   SUM_EDGE: 6;
@@ -65,9 +65,10 @@ var
     chunk: chunk_t;
   end;
 
-  -- issue register, pipeline and banks
+  -- input register, issue register, pipeline and banks
   fill_tile: tile_t;
-  waiting: beat_t;
+  entry: beat_t;
+  issuing: beat_t;
   pipe: array[slot_t] of beat_t;
   command: bank_commands_t;
   memory: value_t;
@@ -75,7 +76,7 @@ var
   -- tile ownership
   pending: array[tile_t] of boolean;
   full: array[tile_t] of boolean;
-  released: array[tile_t] of count_t;
+  limit: array[tile_t] of count_t;
   next_drain: tile_t;
 
   -- drain and output buffer
@@ -87,10 +88,6 @@ var
     zero: word_t;
   end;
   held: credit_t;
-
-  -- inputs sampled at the edge just taken
-  inputs_due: boolean;
-  takeable: boolean;
 
   -- reference for the watched word
   accepted: value_t;
@@ -120,33 +117,37 @@ begin
   return (value + VALUES - 1) % VALUES;
 end;
 
--- issue decision at edge 0
-function waits_for_release(): boolean;
+-- Acceptance, from the registers and the offered token and chunk. The beat in the input register issues
+-- one edge ahead of the offered beat, and the beat at stage k issues k + 2 edges ahead.
+function ready(): boolean;
 begin
-  return waiting.valid & waiting.token >= released[fill_tile];
+  return BEAT_CYCLES = 1 | !entry.valid;
 end;
 
-function same_key_ahead(): boolean;
+function same_word_ahead(token: token_t; chunk: chunk_t): boolean;
 begin
-  return pipe[1].valid
-       & pipe[1].tile = fill_tile
-       & pipe[1].token = waiting.token
-       & pipe[1].chunk = waiting.chunk;
+  return entry.valid
+       & entry.tile = fill_tile
+       & entry.token = token
+       & entry.chunk = chunk;
 end;
 
-function same_bank_at_write(): boolean;
+function same_bank_at_write(chunk: chunk_t): boolean;
 begin
-  return pipe[SAME_BANK_HOLD].valid & pipe[SAME_BANK_HOLD].chunk = waiting.chunk;
+  return pipe[SAME_BANK_REFUSE - 2].valid & pipe[SAME_BANK_REFUSE - 2].chunk = chunk;
 end;
 
-function issues(): boolean;
+function not_released(token: token_t): boolean;
 begin
-  return waiting.valid
-       & !waits_for_release()
-       & !same_key_ahead()
-       & !same_bank_at_write();
+  return token >= limit[fill_tile];
 end;
 
+function refused(token: token_t; chunk: chunk_t): boolean;
+begin
+  return same_word_ahead(token, chunk) | same_bank_at_write(chunk) | not_released(token);
+end;
+
+-- youngest match in the forward range, as the beat leaves the issue register
 function forward_distance(): distance_t;
 begin
   for n := FORWARD_FIRST to FORWARD_LAST do
@@ -160,7 +161,7 @@ end;
 -- drain decisions
 function avoided(bank: chunk_t): boolean;
 begin
-  return (waiting.valid & !waits_for_release() & waiting.chunk = bank)
+  return (issuing.valid & issuing.chunk = bank)
        | (pipe[WRITE_EDGE - 2].valid & pipe[WRITE_EDGE - 2].chunk = bank);
 end;
 
@@ -186,6 +187,25 @@ begin
        & !(drain_reads() & word_chunk(drain.read) = word_chunk(drain.zero));
 end;
 
+-- offered beat right after an in_end beat, or after two in a row
+function just_ended(): boolean;
+begin
+  if BEAT_CYCLES = 1 then
+    return entry.valid & entry.last;
+  else
+    return issuing.valid & issuing.last;
+  end;
+end;
+
+function ended_back_to_back(): boolean;
+begin
+  if BEAT_CYCLES = 1 then
+    return entry.valid & entry.last & issuing.valid & issuing.last;
+  else
+    return issuing.valid & issuing.last & pipe[2].valid & pipe[2].last;
+  end;
+end;
+
 procedure claim(var next: bank_commands_t; bank: chunk_t; operation: operation_t; watched: boolean);
 begin
   assert next[bank].operation = IDLE "bank gets two commands in one cycle";
@@ -200,32 +220,40 @@ begin
   next[word_chunk(word)].token := word_token(word);
 end;
 
+-- An in_end beat ends its tile when it is accepted: the tile waits to drain and takes no beat until its
+-- drain releases the token.
+procedure end_tile(tile: tile_t);
+begin
+  assert !pending[tile] "in_end on a tile whose drain is pending";
+  pending[tile] := true;
+  full[tile] := false;
+  limit[tile] := 0;
+end;
+
 procedure clear_beat(var beat: beat_t);
 begin
   undefine beat;
   beat.valid := false;
 end;
 
--- drop what a beat no longer needs
-procedure trim(slot: slot_t);
+-- drop what a beat no longer needs, from the issue register (slot 0) on
+procedure trim(var beat: beat_t; slot: 0..DEPTH);
 begin
-  alias beat: pipe[slot] do
-    if beat.valid then
-      if beat.watched then
-        if slot >= SELECT_EDGE + BEAT_CYCLES then
-          undefine beat.forward;
-        end;
-        if slot >= WRITE_EDGE then
-          undefine beat.last;
-        end;
-      else
-        undefine beat.token;
-        if !beat.last then
-          undefine beat.tile;
-        end;
-        if slot >= WRITE_EDGE then
-          clear_beat(beat);
-        end;
+  if beat.valid then
+    if beat.watched then
+      if slot >= SELECT_EDGE + BEAT_CYCLES then
+        undefine beat.forward;
+      end;
+      if slot >= WRITE_EDGE then
+        undefine beat.last;
+      end;
+    else
+      undefine beat.token;
+      if !beat.last then
+        undefine beat.tile;
+      end;
+      if slot >= WRITE_EDGE then
+        clear_beat(beat);
       end;
     end;
   end;
@@ -241,7 +269,8 @@ ruleset token: token_t; chunk: chunk_t do
     watched.chunk := chunk;
 
     fill_tile := 0;
-    clear_beat(waiting);
+    clear_beat(entry);
+    clear_beat(issuing);
     for s: slot_t do
       clear_beat(pipe[s]);
     end;
@@ -254,16 +283,13 @@ ruleset token: token_t; chunk: chunk_t do
     for t: tile_t do
       pending[t] := false;
       full[t] := false;
-      released[t] := TOKENS;
+      limit[t] := TOKENS;
     end;
     next_drain := 0;
 
     undefine drain;
     drain.active := false;
     held := 0;
-
-    inputs_due := false;
-    undefine takeable;
 
     accepted := 0;
     fill_beats := 0;
@@ -272,249 +298,236 @@ ruleset token: token_t; chunk: chunk_t do
   end;
 end;
 
-rule "clock"
-  !inputs_due
-==>
-var
-  issue: boolean;
-  forward: distance_t;
-  starting: boolean;
-  finishing: boolean;
-  read: boolean;
-  zero: boolean;
-  next: bank_commands_t;
-  slot: slot_t;
-begin
-  -- decide from the registers
-  assert BEAT_CYCLES = 1 | !waiting.valid | !pipe[1].valid "beat at edge 0 during the second cycle of a beat";
-  issue := issues();
-  forward := 0;
-  if issue then
-    forward := forward_distance();
-  end;
-  starting := drain_starts();
-  finishing := false;
-  read := drain_reads();
-  zero := drain_zeroes();
-
-  -- An edge that changes nothing while work waits and the output buffer is empty repeats forever, because
-  -- only a new beat or a word taken at the output could change it.
-  if !issue & !read & !zero & !starting & held = 0
-     & (waiting.valid | drain.active)
-     & (forall b: chunk_t do command[b].operation = IDLE end)
-     & (forall s: slot_t do !pipe[s].valid end)
-  then
-    error "deadlock, a beat or drain waits and nothing moves";
-  end;
-
-  cover "hold, same bank at the write" waiting.valid & !waits_for_release() & same_bank_at_write();
-  cover "beat waits on a tile whose drain is pending" waits_for_release() & pending[fill_tile];
-  cover "in_end issues on a tile that is still draining" issue & waiting.last & drain.active & drain.tile = fill_tile;
-  cover "beat waits for release while the drain uses its bank"
-    waits_for_release()
-    & ((read & word_chunk(drain.read) = waiting.chunk) | (zero & word_chunk(drain.zero) = waiting.chunk));
-
-  -- commands for the next edge
-  for b: chunk_t do
-    undefine next[b];
-    next[b].operation := IDLE;
-  end;
-  if issue then
-    claim(next, waiting.chunk, ACCUMULATE_READ, watches(fill_tile, waiting.token, waiting.chunk));
-  end;
-  alias writer: pipe[WRITE_EDGE - 2] do
-    if writer.valid then
-      claim(next, writer.chunk, WRITE_SUM, writer.watched);
-    end;
-  end;
-  if read then
-    claim_drain(next, drain.read, DRAIN_READ);
-  end;
-  if zero then
-    claim_drain(next, drain.zero, WRITE_ZERO);
-  end;
-
-  -- execute the bank commands
-  for b: chunk_t do
-    alias current: command[b] do
-      switch current.operation
-      case ACCUMULATE_READ:
-        alias reader: pipe[1] do
-          assert reader.valid & reader.chunk = b & reader.watched = current.watched "read command without its beat";
-          if current.watched & reader.forward = 0 then
-            assert memory = previous(reader.ordinal) "beat read a stale accumulator";
-          end;
-        end;
-      case DRAIN_READ:
-        if current.watched then
-          assert expected.count > 0 "drain read of a word that was never ended";
-          assert memory = expected.entry[0] "drain read a word that differs from the sum of its beats";
-        end;
-      case WRITE_SUM:
-        alias writer: pipe[WRITE_EDGE - 1] do
-          assert writer.valid & writer.chunk = b & writer.watched = current.watched "write command without its beat";
-          if current.watched then
-            memory := writer.ordinal;
-          end;
-        end;
-      case WRITE_ZERO:
-        if current.watched then
-          assert expected.count > 0 "zero-write of a word that was never ended";
-          memory := 0;
-          if expected.count = 2 then
-            expected.entry[0] := expected.entry[1];
-          else
-            undefine expected.entry[0];
-          end;
-          undefine expected.entry[1];
-          expected.count := expected.count - 1;
-        end;
-        if b = CHUNKS - 1 then
-          if !pending[current.tile] then
-            assert released[current.tile] = current.token "release count skipped a token";
-            released[current.tile] := current.token + 1;
-          end;
-          if current.token = TOKENS - 1 then
-            assert drain.active & drain.tile = current.tile "drain finished twice";
-            finishing := true;
-          end;
-        end;
-      else
-      end;
-    end;
-  end;
-
-  -- select forwarded sums, one half per cycle
-  for h: half_t do
-    slot := SELECT_EDGE + h;
-    alias beat: pipe[slot] do
-      if beat.valid then
-        if beat.watched & beat.forward != 0 then
-          cover "forward from the first distance" beat.forward = FORWARD_FIRST;
-          cover "forward from the last distance" beat.forward = FORWARD_LAST;
-          assert slot + beat.forward >= SUM_EDGE + h "forwarded sum is not ready";
-          assert slot + beat.forward - h <= HISTORY_LAST "forwarded sum is past the history";
-          alias source: pipe[slot + beat.forward] do
-            assert source.valid & source.watched "forwarded sum belongs to another word";
-            assert source.ordinal = previous(beat.ordinal) "forwarded sum is not the previous beat's";
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- tile full when the in_end write lands
-  alias writer: pipe[WRITE_EDGE - 1] do
-    if writer.valid then
-      if writer.last then
-        assert pending[writer.tile] & !full[writer.tile] "tile full without a pending in_end";
-        full[writer.tile] := true;
-      end;
-    end;
-  end;
-
-  -- advance the pipeline
-  for s := DEPTH to 2 by -1 do
-    pipe[s] := pipe[s - 1];
-    trim(s);
-  end;
-  clear_beat(pipe[1]);
-  if issue then
-    pipe[1].valid := true;
-    pipe[1].watched := watches(fill_tile, waiting.token, waiting.chunk);
-    pipe[1].tile := fill_tile;
-    pipe[1].token := waiting.token;
-    pipe[1].chunk := waiting.chunk;
-    pipe[1].last := waiting.last;
-    if pipe[1].watched then
-      pipe[1].forward := forward;
-      pipe[1].ordinal := waiting.ordinal;
-    end;
-    if waiting.last then
-      assert !pending[fill_tile] "in_end on a tile whose drain is pending";
-      pending[fill_tile] := true;
-      full[fill_tile] := false;
-      released[fill_tile] := 0;
-      fill_tile := 1 - fill_tile;
-    end;
-    clear_beat(waiting);
-  end;
-
-  -- drain sequencing
-  if finishing then
-    undefine drain;
-    drain.active := false;
-  end;
-  if starting then
-    assert released[next_drain] = 0 "drain starts on a released tile";
-    drain.active := true;
-    drain.tile := next_drain;
-    drain.read := 0;
-    drain.zero := 0;
-    pending[next_drain] := false;
-    full[next_drain] := false;
-    next_drain := 1 - next_drain;
-  end;
-  if read then
-    drain.read := drain.read + 1;
-  end;
-  if zero then
-    drain.zero := drain.zero + 1;
-  end;
-  takeable := held > 0;
-  if read then
-    held := held + 1;
-  end;
-  command := next;
-  inputs_due := true;
-end;
-
--- apply the inputs of the same edge
-function may_offer(last: boolean): boolean;
-begin
-  return !waiting.valid
-       & (BEAT_CYCLES = 1 | !pipe[1].valid)
-       & (last | fill_beats < FILL_BEATS - 1);
-end;
-
+-- One rule is one clock edge. The parameters are the inputs before the edge: the offered beat, out_ready
+-- while a word is offered, and the token count that a drain starting at this edge samples.
 ruleset offer: boolean; token: token_t; chunk: chunk_t; last: boolean; take: boolean; tokens: 1..TOKENS do
-  rule "inputs"
-    inputs_due
-    & ((offer & may_offer(last)) | (!offer & token = 0 & chunk = 0 & !last))
-    & (!take | takeable)
-    & (tokens = TOKENS | (drain.active & isundefined(drain.tokens)))
+  rule "clock"
+    (offer & ready() & (last | fill_beats < FILL_BEATS - 1)
+     | !offer & token = 0 & chunk = 0 & !last)
+    & (!take | held > 0)
+    & (tokens = TOKENS | drain_starts())
   ==>
+  var
+    accept: boolean;
+    issue: boolean;
+    forward: distance_t;
+    starting: boolean;
+    finishing: boolean;
+    read: boolean;
+    zero: boolean;
+    next: bank_commands_t;
+    slot: slot_t;
   begin
-    if drain.active & isundefined(drain.tokens) then
+    -- decide from the registers and the offered header
+    assert BEAT_CYCLES = 1 | !issuing.valid | !pipe[1].valid "beat at edge 0 during the second cycle of a beat";
+    accept := offer & !refused(token, chunk);
+    assert !accept | !pending[fill_tile] "beat accepted into a tile that waits to drain";
+    issue := issuing.valid;
+    forward := 0;
+    if issue then
+      forward := forward_distance();
+    end;
+    starting := drain_starts();
+    finishing := false;
+    read := drain_reads();
+    zero := drain_zeroes();
+
+    -- An edge that changes nothing while a beat is refused or a drain waits, with the output buffer empty,
+    -- repeats forever, because the engine then holds nothing that a later edge could move.
+    if !accept & !entry.valid & !issue & !read & !zero & !starting & held = 0
+       & (offer | drain.active | pending[0] | pending[1])
+       & (forall b: chunk_t do command[b].operation = IDLE end)
+       & (forall s: slot_t do !pipe[s].valid end)
+    then
+      error "deadlock, a beat is refused or a drain waits and nothing moves";
+    end;
+
+    cover "refused, same word one edge ahead (16 lanes only)"
+      BEAT_CYCLES = 2 | (offer & same_word_ahead(token, chunk));
+    cover "refused, same bank at the write" offer & same_bank_at_write(chunk);
+    cover "refused, token of a tile that waits to drain" offer & not_released(token) & pending[fill_tile];
+    cover "refused, token that the running drain has not released"
+      offer & not_released(token) & !pending[fill_tile] & drain.active & drain.tile = fill_tile;
+    cover "in_end accepted on a tile that is still draining"
+      accept & last & drain.active & drain.tile = fill_tile;
+    cover "drain uses the bank of a beat refused for its token"
+      offer & not_released(token)
+      & ((read & word_chunk(drain.read) = chunk) | (zero & word_chunk(drain.zero) = chunk));
+    cover "DR-11, refused right after an in_end beat, output stalled"
+      offer & not_released(token) & just_ended()
+      & drain.active & drain.tile = fill_tile & held = BUFFER & !take;
+    cover "DR-12, refused right after back-to-back in_end beats"
+      offer & not_released(token) & ended_back_to_back() & pending[fill_tile];
+
+    -- commands for the next edge
+    for b: chunk_t do
+      undefine next[b];
+      next[b].operation := IDLE;
+    end;
+    if issue then
+      claim(next, issuing.chunk, ACCUMULATE_READ, issuing.watched);
+    end;
+    alias writer: pipe[WRITE_EDGE - 2] do
+      if writer.valid then
+        claim(next, writer.chunk, WRITE_SUM, writer.watched);
+      end;
+    end;
+    if read then
+      claim_drain(next, drain.read, DRAIN_READ);
+    end;
+    if zero then
+      claim_drain(next, drain.zero, WRITE_ZERO);
+    end;
+
+    -- execute the bank commands
+    for b: chunk_t do
+      alias current: command[b] do
+        switch current.operation
+        case ACCUMULATE_READ:
+          alias reader: pipe[1] do
+            assert reader.valid & reader.chunk = b & reader.watched = current.watched "read command without its beat";
+            if current.watched & reader.forward = 0 then
+              assert memory = previous(reader.ordinal) "beat read a stale accumulator";
+            end;
+          end;
+        case DRAIN_READ:
+          if current.watched then
+            assert expected.count > 0 "drain read of a word that was never ended";
+            assert memory = expected.entry[0] "drain read a word that differs from the sum of its beats";
+          end;
+        case WRITE_SUM:
+          alias writer: pipe[WRITE_EDGE - 1] do
+            assert writer.valid & writer.chunk = b & writer.watched = current.watched "write command without its beat";
+            if current.watched then
+              memory := writer.ordinal;
+            end;
+          end;
+        case WRITE_ZERO:
+          if current.watched then
+            assert expected.count > 0 "zero-write of a word that was never ended";
+            memory := 0;
+            if expected.count = 2 then
+              expected.entry[0] := expected.entry[1];
+            else
+              undefine expected.entry[0];
+            end;
+            undefine expected.entry[1];
+            expected.count := expected.count - 1;
+          end;
+          if b = CHUNKS - 1 then
+            if !pending[current.tile] then
+              assert limit[current.tile] = current.token "acceptance limit skipped a token";
+              limit[current.tile] := current.token + 1;
+            end;
+            if current.token = TOKENS - 1 then
+              assert drain.active & drain.tile = current.tile "drain finished twice";
+              finishing := true;
+            end;
+          end;
+        else
+        end;
+      end;
+    end;
+
+    -- select forwarded sums, one half per cycle
+    for h: half_t do
+      slot := SELECT_EDGE + h;
+      alias beat: pipe[slot] do
+        if beat.valid then
+          if beat.watched & beat.forward != 0 then
+            cover "forward from the first distance" beat.forward = FORWARD_FIRST;
+            cover "forward from the last distance" beat.forward = FORWARD_LAST;
+            assert slot + beat.forward >= SUM_EDGE + h "forwarded sum is not ready";
+            assert slot + beat.forward - h <= HISTORY_LAST "forwarded sum is past the history";
+            alias source: pipe[slot + beat.forward] do
+              assert source.valid & source.watched "forwarded sum belongs to another word";
+              assert source.ordinal = previous(beat.ordinal) "forwarded sum is not the previous beat's";
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    -- tile full when the in_end write lands
+    alias writer: pipe[WRITE_EDGE - 1] do
+      if writer.valid then
+        if writer.last then
+          assert pending[writer.tile] & !full[writer.tile] "tile full without a pending in_end";
+          full[writer.tile] := true;
+        end;
+      end;
+    end;
+
+    -- advance the pipeline
+    for s := DEPTH to 2 by -1 do
+      pipe[s] := pipe[s - 1];
+      trim(pipe[s], s);
+    end;
+    clear_beat(pipe[1]);
+    if issue then
+      pipe[1] := issuing;
+      if issuing.watched then
+        pipe[1].forward := forward;
+      end;
+      trim(pipe[1], 1);
+    end;
+    issuing := entry;
+    trim(issuing, 0);
+    clear_beat(entry);
+
+    -- drain sequencing
+    if finishing then
+      undefine drain;
+      drain.active := false;
+    end;
+    if starting then
+      assert limit[next_drain] = 0 "drain starts on a released tile";
+      drain.active := true;
+      drain.tile := next_drain;
       drain.tokens := tokens;
+      drain.read := 0;
+      drain.zero := 0;
+      pending[next_drain] := false;
+      full[next_drain] := false;
+      next_drain := 1 - next_drain;
+    end;
+    if read then
+      drain.read := drain.read + 1;
+    end;
+    if zero then
+      drain.zero := drain.zero + 1;
     end;
     if take then
       held := held - 1;
     end;
-    inputs_due := false;
-    undefine takeable;
+    if read then
+      held := held + 1;
+    end;
+    command := next;
 
-    -- accept a new beat
-    if offer then
-      waiting.valid := true;
-      waiting.token := token;
-      waiting.chunk := chunk;
-      waiting.last := last;
+    -- accept the offered beat into the input register
+    if accept then
+      entry.valid := true;
+      entry.watched := watches(fill_tile, token, chunk);
+      entry.tile := fill_tile;
+      entry.token := token;
+      entry.chunk := chunk;
+      entry.last := last;
       fill_beats := last ? 0 : fill_beats + 1;
-      if watches(fill_tile, token, chunk) then
+      if entry.watched then
         accepted := (accepted + 1) % VALUES;
-        waiting.ordinal := accepted;
+        entry.ordinal := accepted;
       end;
-      if last & fill_tile = watched.tile then
-        assert expected.count < 2 "more ended fills than the reference holds";
-        expected.entry[expected.count] := accepted;
-        expected.count := expected.count + 1;
-        accepted := 0;
+      if last then
+        if fill_tile = watched.tile then
+          assert expected.count < 2 "more ended fills than the reference holds";
+          expected.entry[expected.count] := accepted;
+          expected.count := expected.count + 1;
+          accepted := 0;
+        end;
+        end_tile(fill_tile);
+        fill_tile := 1 - fill_tile;
       end;
     end;
   end;
 end;
-
--- properties
-cover "hold, same key one stage ahead (16 lanes only)"
-  BEAT_CYCLES = 2 | (waiting.valid & !waits_for_release() & same_key_ahead());

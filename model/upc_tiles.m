@@ -61,8 +61,7 @@ var
   generation: array[tile_t] of boolean;
   waiting: record
     valid: boolean;
-    token: token_t;
-    last: boolean;
+    beat: beat_t;
   end;
   pipeline: record
     count: pipeline_t;
@@ -72,7 +71,7 @@ var
 
   -- tile control
   tile_state: array[tile_t] of tile_state_t;
-  released: array[tile_t] of count_t;
+  limit: array[tile_t] of count_t;
   next_drain: tile_t;
   drain_busy: boolean;
 
@@ -102,9 +101,9 @@ var
   end;
   received: count_t;
 
-function may_issue(tile: tile_t; token: token_t): boolean;
+function may_accept(token: token_t): boolean;
 begin
-  return token < released[tile];
+  return token < limit[fill_tile];
 end;
 
 function first_unstarted(): fill_t;
@@ -119,7 +118,7 @@ begin
   return ENDED_FILLS;
 end;
 
--- receive in_end issued
+-- receive in_end accepted
 procedure receive_end(tile: tile_t);
 begin
   switch tile_state[tile]
@@ -128,9 +127,9 @@ begin
   case DRAINING:
     tile_state[tile] := ENDED_OLDER;
   else
-    error "in_end issued on a tile whose drain is pending";
+    error "in_end accepted on a tile whose drain is pending";
   end;
-  released[tile] := 0;
+  limit[tile] := 0;
 end;
 
 -- receive tile full
@@ -151,10 +150,10 @@ procedure receive_released(tile: tile_t; count: count_t);
 begin
   switch tile_state[tile]
   case DRAINING:
-    assert count = released[tile] + 1 "release count skipped a token";
-    released[tile] := count;
+    assert count = limit[tile] + 1 "acceptance limit skipped a token";
+    limit[tile] := count;
   case ENDED_OLDER, FULL_OLDER:
-    -- The earlier drain keeps zeroing, but the new fill must wait for its own drain, so the count stays at 0.
+    -- The earlier drain keeps zeroing, but the new fill must wait for its own drain, so the limit stays at 0.
   else
     error "tokens released on a tile that is not draining";
   end;
@@ -168,7 +167,7 @@ begin
   switch tile_state[tile]
   case DRAINING:
     tile_state[tile] := FREE;
-    released[tile] := TOKENS;
+    limit[tile] := TOKENS;
   case ENDED_OLDER:
     tile_state[tile] := ENDED;
   case FULL_OLDER:
@@ -195,15 +194,14 @@ begin
   for t: tile_t do
     generation[t] := false;
     tile_state[t] := FREE;
-    released[t] := TOKENS;
+    limit[t] := TOKENS;
     for x: token_t do
       accumulator[t][x].beats := 0;
       undefine accumulator[t][x].generation;
     end;
   end;
   waiting.valid := false;
-  undefine waiting.token;
-  undefine waiting.last;
+  undefine waiting.beat;
   pipeline.count := 0;
   undefine pipeline.entry;
   next_drain := 0;
@@ -226,21 +224,53 @@ begin
   received := 0;
 end;
 
--- accept a beat into the issue register
+-- The beat takes its tile at acceptance, and an in_end beat ends that tile there, because the next beat
+-- offered already belongs to the other tile.
+procedure enter_tile();
+begin
+  alias beat: waiting.beat do
+    beat.tile := fill_tile;
+    beat.generation := generation[fill_tile];
+    if beat.last then
+      receive_end(fill_tile);
+      generation[fill_tile] := !generation[fill_tile];
+      fill_tile := 1 - fill_tile;
+    end;
+  end;
+end;
+
+-- move the input register's beat into the pipeline
+procedure issue();
+begin
+  assert pipeline.count < PIPELINE "pipeline overflow";
+  pipeline.entry[pipeline.count] := waiting.beat;
+  pipeline.count := pipeline.count + 1;
+  waiting.valid := false;
+  undefine waiting.beat;
+end;
+
+-- Accept a beat below the limit of the fill tile. The beat in the input register issues at the same edge,
+-- so a beat can be accepted while an in_end beat ahead of it has not yet issued.
 ruleset token: token_t; last: boolean do
   rule "accept beat"
-    !waiting.valid
+    (!waiting.valid | pipeline.count < PIPELINE)
     & accepted[token] < WORD_BEATS
+    & may_accept(token)
   ==>
   begin
+    if waiting.valid then
+      issue();
+    end;
     waiting.valid := true;
-    waiting.token := token;
-    waiting.last := last;
+    waiting.beat.token := token;
+    waiting.beat.last := last;
+    enter_tile();
+
     accepted[token] := accepted[token] + 1;
     if last then
       assert ended.count < ENDED_FILLS "more ended fills than the reference holds";
-      ended.entry[ended.count].tile := fill_tile;
-      ended.entry[ended.count].generation := generation[fill_tile];
+      ended.entry[ended.count].tile := waiting.beat.tile;
+      ended.entry[ended.count].generation := waiting.beat.generation;
       ended.entry[ended.count].tokens := 0;
       for x: token_t do
         ended.entry[ended.count].beats[x] := accepted[x];
@@ -251,26 +281,13 @@ ruleset token: token_t; last: boolean do
   end;
 end;
 
--- issue the waiting beat
+-- issue without a new beat
 rule "issue beat"
   waiting.valid
   & pipeline.count < PIPELINE
-  & may_issue(fill_tile, waiting.token)
 ==>
 begin
-  pipeline.entry[pipeline.count].tile := fill_tile;
-  pipeline.entry[pipeline.count].token := waiting.token;
-  pipeline.entry[pipeline.count].last := waiting.last;
-  pipeline.entry[pipeline.count].generation := generation[fill_tile];
-  pipeline.count := pipeline.count + 1;
-  if waiting.last then
-    receive_end(fill_tile);
-    generation[fill_tile] := !generation[fill_tile];
-    fill_tile := 1 - fill_tile;
-  end;
-  waiting.valid := false;
-  undefine waiting.token;
-  undefine waiting.last;
+  issue();
 end;
 
 -- land the oldest write
@@ -324,7 +341,7 @@ ruleset tokens: 1..TOKENS do
     drain.zeroed := 0;
 
     tile_state[next_drain] := DRAINING;
-    released[next_drain] := 0;
+    limit[next_drain] := 0;
     drain_busy := true;
     next_drain := 1 - next_drain;
   end;
@@ -441,7 +458,7 @@ end;
 
 -- properties
 liveness "every ended fill is sent out"
-  ended.count = 0 & !drain.busy & channel.count = 0 & pipeline.count = 0;
+  ended.count = 0 & !drain.busy & channel.count = 0 & pipeline.count = 0 & !waiting.valid;
 
 cover "in_end on a tile that is still draining"
   tile_state[0] = ENDED_OLDER | tile_state[1] = ENDED_OLDER;
@@ -449,8 +466,15 @@ cover "in_end on a tile that is still draining"
 cover "both tiles wait behind a running drain"
   drain.busy & tile_state[drain.tile] = FULL_OLDER & tile_state[1 - drain.tile] = FULL;
 
-cover "beat waits for its token to be released"
-  waiting.valid & tile_state[fill_tile] = DRAINING & !may_issue(fill_tile, waiting.token);
+cover "beat refused, its token not yet released"
+  tile_state[fill_tile] = DRAINING & limit[fill_tile] < TOKENS;
 
-cover "beat waits on a tile that is waiting to drain"
-  waiting.valid & tile_state[fill_tile] = FULL;
+cover "beat refused, its tile waits to drain behind the other tile"
+  tile_state[fill_tile] = FULL & drain.busy & drain.tile != fill_tile;
+
+cover "DR-11, in_end beat not yet issued, the next beat's tile not released"
+  waiting.valid & waiting.beat.last & tile_state[fill_tile] = DRAINING & limit[fill_tile] < TOKENS;
+
+cover "DR-12, two in_end beats in a row, the next beat's tile waits to drain"
+  waiting.valid & waiting.beat.last & tile_state[fill_tile] = ENDED
+  & exists i: 0..PIPELINE-1 do i + 1 = pipeline.count & pipeline.entry[i].last end;
