@@ -74,22 +74,24 @@ module upc (
   logic                count_beat_out;
   logic                count_tile_in;
   logic                count_tile_out;
-  logic                count_hold;
+  logic                count_refused;
   logic                count_forward;
 
   // row input to issue
   logic                  accept_enable;
+  logic                  accept_end;
   logic                  head_valid;
   logic [BEAT_BITS-1:0]  head_data;
   logic [TOKEN_BITS-1:0] head_token;
   logic [CHUNK_BITS-1:0] head_chunk;
   logic [15:0]           head_gate;
   logic                  head_end;
-  logic                  head_pop;
+  logic                  head_tile;
 
   // tiles
   logic                           fill_tile;
-  logic [TILES-1:0][TOKEN_BITS:0] release_count;
+  logic                           fill_tile_next;
+  logic [TOKEN_BITS:0]            fill_limit_next;
   logic                           issue_end;
   logic [TILES-1:0]               end_in_flight;
   logic                           drain_start;
@@ -153,7 +155,7 @@ module upc (
     .count_beat_out    (count_beat_out),
     .count_tile_in     (count_tile_in),
     .count_tile_out    (count_tile_out),
-    .count_hold        (count_hold),
+    .count_refused     (count_refused),
     .count_forward     (count_forward)
   );
 
@@ -172,15 +174,20 @@ module upc (
     .in_chunk      (in_chunk),
     .in_gate       (in_gate),
     .in_end        (in_end),
-    .accept_enable (accept_enable),
-    .head_valid    (head_valid),
-    .head_data     (head_data),
-    .head_token    (head_token),
-    .head_chunk    (head_chunk),
-    .head_gate     (head_gate),
-    .head_end      (head_end),
-    .head_pop      (head_pop),
-    .count_beat_in (count_beat_in)
+    .accept_enable   (accept_enable),
+    .fill_tile       (fill_tile),
+    .fill_tile_next  (fill_tile_next),
+    .fill_limit_next (fill_limit_next),
+    .accept_end      (accept_end),
+    .head_valid      (head_valid),
+    .head_data       (head_data),
+    .head_token      (head_token),
+    .head_chunk      (head_chunk),
+    .head_gate       (head_gate),
+    .head_end        (head_end),
+    .head_tile       (head_tile),
+    .count_beat_in   (count_beat_in),
+    .count_refused   (count_refused)
   );
 
   // issue, hazards and bank commands
@@ -194,9 +201,7 @@ module upc (
     .head_chunk       (head_chunk),
     .head_gate        (head_gate),
     .head_end         (head_end),
-    .head_pop         (head_pop),
-    .fill_tile        (fill_tile),
-    .release_count    (release_count),
+    .head_tile        (head_tile),
     .issue_end        (issue_end),
     .end_in_flight    (end_in_flight),
     .mul_valid        (mul_valid),
@@ -217,7 +222,6 @@ module upc (
     .bank_op          (bank_op),
     .bank_address     (bank_address),
     .landing_bank     (landing_bank),
-    .count_hold       (count_hold),
     .count_forward    (count_forward),
     .count_tile_in    (count_tile_in)
   );
@@ -400,19 +404,21 @@ module upc (
 
   // tile ownership and clear sweep
   upc_tile u_tile (
-    .clk           (clk),
-    .logic_reset   (clk_logic_reset),
-    .issue_end     (issue_end),
-    .end_in_flight (end_in_flight),
-    .fill_tile     (fill_tile),
-    .release_count (release_count),
-    .drain_start   (drain_start),
-    .drain_tile    (drain_tile),
-    .release_step  (release_step),
-    .drain_done    (drain_done),
-    .clearing      (clearing),
-    .clear_address (clear_address),
-    .drain_busy    (drain_busy)
+    .clk             (clk),
+    .logic_reset     (clk_logic_reset),
+    .accept_end      (accept_end),
+    .issue_end       (issue_end),
+    .end_in_flight   (end_in_flight),
+    .fill_tile       (fill_tile),
+    .fill_tile_next  (fill_tile_next),
+    .fill_limit_next (fill_limit_next),
+    .drain_start     (drain_start),
+    .drain_tile      (drain_tile),
+    .release_step    (release_step),
+    .drain_done      (drain_done),
+    .clearing        (clearing),
+    .clear_address   (clear_address),
+    .drain_busy      (drain_busy)
   );
 
   // chains are stitched in the layout

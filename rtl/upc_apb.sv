@@ -29,7 +29,7 @@ module upc_apb (
   input  logic        count_beat_out,
   input  logic        count_tile_in,
   input  logic        count_tile_out,
-  input  logic        count_hold,
+  input  logic        count_refused,
   input  logic        count_forward
 );
 
@@ -178,7 +178,7 @@ module upc_apb (
     .count_beat_out    (count_beat_out),
     .count_tile_in     (count_tile_in),
     .count_tile_out    (count_tile_out),
-    .count_hold        (count_hold),
+    .count_refused     (count_refused),
     .count_forward     (count_forward)
   );
 

@@ -40,7 +40,7 @@ module upc_apb_main (
   input  logic        count_beat_out,
   input  logic        count_tile_in,
   input  logic        count_tile_out,
-  input  logic        count_hold,
+  input  logic        count_refused,
   input  logic        count_forward
 );
 
@@ -155,7 +155,7 @@ module upc_apb_main (
     if (logic_reset) begin
       events <= '0;
     end else begin
-      events <= {count_forward, count_hold, count_tile_out, count_tile_in, count_beat_out, count_beat_in};
+      events <= {count_forward, count_refused, count_tile_out, count_tile_in, count_beat_out, count_beat_in};
     end
   end
 

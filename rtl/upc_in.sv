@@ -1,8 +1,10 @@
-// Row input register
+// Row input register and refusal
 
 module upc_in
   import upc_pkg::*;
-(
+#(
+  localparam int BANK_LOOKBACK = SAME_BANK_REFUSE - 1
+) (
   input  logic                  clk,
   input  logic                  port_reset,
   input  logic                  logic_reset,
@@ -20,98 +22,189 @@ module upc_in
   // clear sweep done and configuration enabled
   input  logic                  accept_enable,
 
-  // oldest beat, toward the issue register
+  // tile that the next beat enters, and its acceptance limit
+  input  logic                  fill_tile,
+  input  logic                  fill_tile_next,
+  input  logic [TOKEN_BITS:0]   fill_limit_next,
+  output logic                  accept_end,
+
+  // accepted beat, toward the issue register
   output logic                  head_valid,
   output logic [BEAT_BITS-1:0]  head_data,
   output logic [TOKEN_BITS-1:0] head_token,
   output logic [CHUNK_BITS-1:0] head_chunk,
   output logic [15:0]           head_gate,
   output logic                  head_end,
-  input  logic                  head_pop,
+  output logic                  head_tile,
 
-  output logic                  count_beat_in
+  output logic                  count_beat_in,
+  output logic                  count_refused
 );
 
-  localparam int ENTRY_BITS = BEAT_BITS + TOKEN_BITS + CHUNK_BITS + 16 + 1;
+  localparam int ENTRY_BITS = BEAT_BITS + TOKEN_BITS + CHUNK_BITS + 16 + 2;
 
-  logic [ENTRY_BITS-1:0] entry [2];
+  // registered readiness and refusal state for the engine, beside the input register
+  logic                  ready_base;
+  logic                  bank_armed;
+  logic [CHUNK_BITS-1:0] bank_chunk;
+  logic [TOKEN_BITS:0]   token_limit;
+
+  // and one set for the in_ready pin
+  logic                  port_ready;
+  logic                  port_word_armed;
+  logic [TOKEN_BITS-1:0] port_word_token;
+  logic [CHUNK_BITS-1:0] port_word_chunk;
+  logic                  port_bank_armed;
+  logic [CHUNK_BITS-1:0] port_bank_chunk;
+  logic [TOKEN_BITS:0]   port_token_limit;
+
+  logic                  refuse_word;
+  logic                  refuse_bank;
+  logic                  refuse_token;
+  logic                  refuse;
+  logic                  accept;
+  logic                  port_clear;
+
+  logic                  history_valid [2:BANK_LOOKBACK];
+  logic [CHUNK_BITS-1:0] history_chunk [2:BANK_LOOKBACK];
+
   logic [ENTRY_BITS-1:0] in_entry;
-  logic [ENTRY_BITS-1:0] head_entry;
-  logic [1:0]            entry_clk;
-  logic                  write_pointer;
-  logic                  read_pointer;
-  logic [1:0]            occupancy;
-  logic [1:0]            occupancy_next;
-  logic                  push;
+  logic [ENTRY_BITS-1:0] entry;
+  logic                  entry_clk;
 
-  assign push = in_valid & in_ready;
-  assign in_entry = {in_end, in_gate, in_chunk, in_token, in_data};
+  // Refuse a beat of the same word as the beat one edge ahead, which is the one in the input
+  // register, of the same bank as the beat SAME_BANK_REFUSE edges ahead, or of a token that its
+  // tile has not released. An in_end beat moves the next beat to the other tile, so it arms no
+  // word match.
+  assign refuse_word = in_valid && head_valid && !head_end && (in_token == head_token) && (in_chunk == head_chunk);
+  assign refuse_bank = in_valid && bank_armed && (in_chunk == bank_chunk);
+  assign refuse_token = in_valid && !({1'b0, in_token} < token_limit);
+  assign refuse = refuse_word || refuse_bank || refuse_token;
+  assign accept = in_valid && ready_base && !refuse;
+  assign accept_end = accept && in_end;
 
-  // entry storage
-  for (genvar index = 0; index < 2; index++) begin : g_entry
-    upc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push && (write_pointer == index)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[index])
-    );
+  // Drive the pin from its own copy, so that the engine's load stays off the port path. Gating
+  // with in_valid keeps in_ready known while an idle header is unknown.
+  assign port_clear = !(port_word_armed && (in_token == port_word_token) && (in_chunk == port_word_chunk))
+                   && !(port_bank_armed && (in_chunk == port_bank_chunk))
+                   && ({1'b0, in_token} < port_token_limit);
+  assign in_ready = port_ready && (!in_valid || port_clear);
 
-    logic [ENTRY_BITS-1:0] stored;
-
-    always_ff @(posedge entry_clk[index]) begin
-      stored <= in_entry;
+  // readiness, reset one cycle ahead of the logic; at 8 lanes a beat takes two cycles
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      ready_base <= 1'b0;
+      port_ready <= 1'b0;
+    end else begin
+      ready_base <= !logic_reset && accept_enable && !((BEAT_CYCLES > 1) && accept);
+      port_ready <= !logic_reset && accept_enable && !((BEAT_CYCLES > 1) && accept);
     end
-
-    assign entry[index] = stored;
   end
 
-  // pointers and occupancy
-  always_comb begin
-    occupancy_next = occupancy;
-    if (push && !head_pop) begin
-      occupancy_next = occupancy + 2'd1;
-    end else if (head_pop && !push) begin
-      occupancy_next = occupancy - 2'd1;
+  // word of the beat just accepted, for the pin
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      port_word_armed <= 1'b0;
+    end else begin
+      port_word_armed <= accept && !in_end;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    port_word_token <= in_token;
+    port_word_chunk <= in_chunk;
+  end
+
+  // banks of the beats accepted up to BANK_LOOKBACK edges ago, the input register being the first
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      for (int k = 2; k <= BANK_LOOKBACK; k++) begin
+        history_valid[k] <= 1'b0;
+      end
+    end else begin
+      history_valid[2] <= head_valid;
+      for (int k = 3; k <= BANK_LOOKBACK; k++) begin
+        history_valid[k] <= history_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_chunk[2] <= head_chunk;
+    for (int k = 3; k <= BANK_LOOKBACK; k++) begin
+      history_chunk[k] <= history_chunk[k-1];
+    end
+  end
+
+  // bank written in the cycle that a beat offered next would read
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      bank_armed <= 1'b0;
+      port_bank_armed <= 1'b0;
+    end else begin
+      bank_armed <= history_valid[BANK_LOOKBACK];
+      port_bank_armed <= history_valid[BANK_LOOKBACK];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_chunk <= history_chunk[BANK_LOOKBACK];
+    port_bank_chunk <= history_chunk[BANK_LOOKBACK];
+  end
+
+  // acceptance limit of the tile that the next beat enters
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      token_limit <= '0;
+      port_token_limit <= '0;
+    end else begin
+      token_limit <= fill_limit_next;
+      port_token_limit <= fill_limit_next;
+    end
+  end
+
+  // Input register, one entry; its beat issues at the next edge. It loads every offered beat while
+  // ready, so that its clock gate waits for no refusal, and head_valid marks the accepted one.
+  assign in_entry = {fill_tile, in_end, in_gate, in_chunk, in_token, in_data};
+
+  upc_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (in_valid && ready_base),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= in_entry;
   end
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      occupancy <= 2'd0;
+      head_valid <= 1'b0;
     end else begin
-      write_pointer <= write_pointer ^ push;
-      read_pointer <= read_pointer ^ head_pop;
-      occupancy <= occupancy_next;
+      head_valid <= accept;
     end
   end
 
-  // ready for the next cycle; reset one cycle ahead of the entries
-  always_ff @(posedge clk) begin
-    if (port_reset) begin
-      in_ready <= 1'b0;
-    end else begin
-      in_ready <= !logic_reset && accept_enable && (occupancy_next != 2'd2);
-    end
-  end
+  assign head_data = entry[BEAT_BITS-1:0];
+  assign head_token = entry[BEAT_BITS +: TOKEN_BITS];
+  assign head_chunk = entry[BEAT_BITS + TOKEN_BITS +: CHUNK_BITS];
+  assign head_gate = entry[BEAT_BITS + TOKEN_BITS + CHUNK_BITS +: 16];
+  assign head_end = entry[ENTRY_BITS-2];
+  assign head_tile = entry[ENTRY_BITS-1];
 
-  // oldest entry
-  assign head_entry = entry[read_pointer];
-  assign head_valid = occupancy != 2'd0;
-  assign head_data = head_entry[BEAT_BITS-1:0];
-  assign head_token = head_entry[BEAT_BITS +: TOKEN_BITS];
-  assign head_chunk = head_entry[BEAT_BITS + TOKEN_BITS +: CHUNK_BITS];
-  assign head_gate = head_entry[BEAT_BITS + TOKEN_BITS + CHUNK_BITS +: 16];
-  assign head_end = head_entry[ENTRY_BITS-1];
-
-  // accepted beat count
+  // accepted beats and refused cycles
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       count_beat_in <= 1'b0;
+      count_refused <= 1'b0;
     end else begin
-      count_beat_in <= push;
+      count_beat_in <= accept;
+      count_refused <= in_valid && ready_base && refuse;
     end
   end
+
+  // the pin and the engine agree on every transfer
+  port_copy: assert property (@(posedge clk) disable iff (logic_reset) (in_valid && in_ready) == accept);
 
 endmodule

@@ -1,4 +1,4 @@
-// Issue register, hazard check and bank commands
+// Issue register, forward select and bank commands
 
 module upc_issue
   import upc_pkg::*;
@@ -16,18 +16,16 @@ module upc_issue
   input  logic                                  logic_reset,
   input  logic                                  scan_en,
 
-  // oldest beat of the input register
+  // accepted beat in the input register
   input  logic                                  head_valid,
   input  logic [BEAT_BITS-1:0]                  head_data,
   input  logic [TOKEN_BITS-1:0]                 head_token,
   input  logic [CHUNK_BITS-1:0]                 head_chunk,
   input  logic [15:0]                           head_gate,
   input  logic                                  head_end,
-  output logic                                  head_pop,
+  input  logic                                  head_tile,
 
   // tiles
-  input  logic                                  fill_tile,
-  input  logic [TILES-1:0][TOKEN_BITS:0]        release_count,
   output logic                                  issue_end,
   output logic [TILES-1:0]                      end_in_flight,
 
@@ -58,7 +56,6 @@ module upc_issue
   output logic [BANKS-1:0]                      landing_bank,
 
   // event counts
-  output logic                                  count_hold,
   output logic                                  count_forward,
   output logic                                  count_tile_in
 );
@@ -70,9 +67,8 @@ module upc_issue
   logic [CHUNK_BITS-1:0] issue_chunk;
   logic [15:0]           issue_gate;
   logic                  issue_last;
-  logic                  issue_load;
+  logic                  issue_tile;
   logic                  issue_clk;
-  logic                  issue_fire;
 
   // scoreboard of beats in flight, stage k issued k cycles ago
   logic [VALID_STAGES:1] stage_valid;
@@ -82,19 +78,11 @@ module upc_issue
   logic [CHUNK_BITS-1:0] stage_chunk [1:KEY_STAGES];
   logic [FORWARD_WAYS-1:0] stage_forward [1:READ_STAGE];
 
-  // hazard check
-  logic [FORWARD_LAST:1]   token_match;
-  logic [SAME_BANK_HOLD:1] chunk_match;
-  logic [FORWARD_LAST:1]   same_key;
-  logic [FORWARD_LAST:1]   younger_match;
-  logic [FORWARD_WAYS-1:0] forward_way;
-  logic                    key_hold;
-  logic                    bank_hold;
-  logic                    lane_busy;
-  logic                    release_wait;
-  logic                    loaded;
-  logic [TILES-1:0]        head_released;
-  logic [TILES-1:0]        held_released;
+  // forward select
+  logic [FORWARD_LAST:FORWARD_FIRST] key_match;
+  logic [FORWARD_LAST:FORWARD_FIRST] same_key;
+  logic [FORWARD_LAST:FORWARD_FIRST] younger_match;
+  logic [FORWARD_WAYS-1:0]           forward_way;
 
   // raw data for the multipliers
   logic [BEAT_BITS-1:0]  raw_data;
@@ -105,13 +93,11 @@ module upc_issue
   logic [BANKS-1:0]      issue_reserved;
   logic [BANKS-1:0]      accumulate_write;
 
-  // load the issue register when it is empty or its beat leaves
-  assign issue_load = head_valid && (!issue_valid || issue_fire);
-  assign head_pop = issue_load;
-
+  // Issue register. Every accepted beat issues at the next edge, because the input port refused
+  // every beat that would have had to wait.
   upc_clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (issue_load),
+    .enable      (head_valid),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
   );
@@ -122,45 +108,33 @@ module upc_issue
     issue_chunk <= head_chunk;
     issue_gate <= head_gate;
     issue_last <= head_end;
+    issue_tile <= head_tile;
   end
 
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       issue_valid <= 1'b0;
-    end else if (issue_load) begin
-      issue_valid <= 1'b1;
-    end else if (issue_fire) begin
-      issue_valid <= 1'b0;
-    end
-  end
-
-  // Compare the next beat's token and chunk with the scoreboard one cycle ahead, so that the
-  // hazard check at issue is a few gates deep. Stage k then holds what stage k-1 holds now.
-  always_ff @(posedge clk) begin
-    if (issue_load) begin
-      token_match[1] <= head_token == issue_token;
-      chunk_match[1] <= head_chunk == issue_chunk;
-      for (int k = 2; k <= FORWARD_LAST; k++) begin
-        token_match[k] <= head_token == stage_token[k-1];
-      end
-      for (int k = 2; k <= SAME_BANK_HOLD; k++) begin
-        chunk_match[k] <= head_chunk == stage_chunk[k-1];
-      end
     end else begin
-      token_match <= {token_match[FORWARD_LAST-1:1], 1'b0};
-      chunk_match <= {chunk_match[SAME_BANK_HOLD-1:1], 1'b0};
+      issue_valid <= head_valid;
     end
   end
 
-  // same key: tile, token and chunk
-  for (genvar k = 1; k <= FORWARD_LAST; k++) begin : g_same_key
-    assign same_key[k] = stage_valid[k] && token_match[k] && chunk_match[k] && (stage_tile[k] == fill_tile);
+  // Compare the input register's key with the scoreboard one cycle ahead, so that the forward
+  // select is a few gates deep at issue. Stage k then holds what stage k-1 holds now.
+  always_ff @(posedge issue_clk) begin
+    for (int k = FORWARD_FIRST; k <= FORWARD_LAST; k++) begin
+      key_match[k] <= (head_token == stage_token[k-1]) && (head_chunk == stage_chunk[k-1]) && (head_tile == stage_tile[k-1]);
+    end
   end
 
-  // youngest match in the forward range wins
-  assign younger_match[1] = 1'b0;
+  for (genvar k = FORWARD_FIRST; k <= FORWARD_LAST; k++) begin : g_same_key
+    assign same_key[k] = stage_valid[k] && key_match[k];
+  end
 
-  for (genvar k = 2; k <= FORWARD_LAST; k++) begin : g_younger
+  // youngest match wins
+  assign younger_match[FORWARD_FIRST] = 1'b0;
+
+  for (genvar k = FORWARD_FIRST + 1; k <= FORWARD_LAST; k++) begin : g_younger
     assign younger_match[k] = younger_match[k-1] || same_key[k-1];
   end
 
@@ -168,51 +142,29 @@ module upc_issue
     assign forward_way[n - FORWARD_FIRST] = same_key[n] && !younger_match[n];
   end
 
-  assign key_hold = same_key[1];
-  assign bank_hold = stage_valid[SAME_BANK_HOLD] && chunk_match[SAME_BANK_HOLD];
+  assign issue_end = issue_valid && issue_last;
 
-  // at eight lanes the multipliers take the previous beat's second half
-  always_comb begin
-    lane_busy = 1'b0;
-    for (int k = 1; k < BEAT_CYCLES; k++) begin
-      lane_busy = lane_busy || stage_valid[k];
-    end
+  // the refusals at the input port leave no hazard at issue
+  word_refused: assert property (@(posedge clk) disable iff (logic_reset)
+    issue_valid |-> !(stage_valid[1] && (stage_token[1] == issue_token) && (stage_chunk[1] == issue_chunk) && (stage_tile[1] == issue_tile)));
+  bank_refused: assert property (@(posedge clk) disable iff (logic_reset)
+    issue_valid |-> !(stage_valid[SAME_BANK_REFUSE] && (stage_chunk[SAME_BANK_REFUSE] == issue_chunk)));
+
+  if (BEAT_CYCLES > 1) begin : g_spacing
+    beat_spacing: assert property (@(posedge clk) disable iff (logic_reset) issue_valid |-> !(|stage_valid[BEAT_CYCLES-1:1]));
   end
-
-  // Compare the tokens with the release counts one cycle ahead, to keep this off the path to the banks.
-  // A tile's count falls only at its own tile end, where it stops being the fill tile, so last
-  // cycle's count can only make a beat wait longer.
-  always_ff @(posedge clk) begin
-    if (logic_reset) begin
-      loaded <= 1'b0;
-    end else begin
-      loaded <= issue_load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int tile = 0; tile < TILES; tile++) begin
-      head_released[tile] <= {1'b0, head_token} < release_count[tile];
-      held_released[tile] <= {1'b0, issue_token} < release_count[tile];
-    end
-  end
-
-  assign release_wait = loaded ? !head_released[fill_tile] : !held_released[fill_tile];
-
-  assign issue_fire = issue_valid && !release_wait && !key_hold && !bank_hold && !lane_busy;
-  assign issue_end = issue_fire && issue_last;
 
   // scoreboard
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[VALID_STAGES-1:1], issue_fire};
+      stage_valid <= {stage_valid[VALID_STAGES-1:1], issue_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_tile[1] <= fill_tile;
+    stage_tile[1] <= issue_tile;
     stage_end[1] <= issue_last;
     stage_token[1] <= issue_token;
     stage_chunk[1] <= issue_chunk;
@@ -244,7 +196,7 @@ module upc_issue
   // raw data register
   upc_clock_gate u_raw_gate (
     .clk         (clk),
-    .enable      (issue_fire),
+    .enable      (issue_valid),
     .test_enable (scan_en),
     .gated_clk   (raw_clk)
   );
@@ -278,7 +230,7 @@ module upc_issue
 
   // accumulate reads at issue and writes two stages before the write edge
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_request
-    assign issue_reserved[bank] = issue_valid && !release_wait && (issue_chunk == bank);
+    assign issue_reserved[bank] = issue_valid && (issue_chunk == bank);
     assign accumulate_write[bank] = stage_valid[WRITE_STAGE] && (stage_chunk[WRITE_STAGE] == bank);
     assign bank_reserved[bank] = issue_reserved[bank] || accumulate_write[bank];
   end
@@ -288,8 +240,7 @@ module upc_issue
     assign landing_bank[bank] = stage_valid[KEY_STAGES] && (stage_chunk[KEY_STAGES] == bank);
   end
 
-  // One command per bank, accumulate first. A bank reserved at issue with a held beat stays idle,
-  // so the issue decision itself reaches only the last gate of the command.
+  // one command per bank, accumulate first
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (clearing) begin
@@ -299,8 +250,8 @@ module upc_issue
         bank_op[bank] = BANK_WRITE_SUM;
         bank_address[bank] = {stage_tile[WRITE_STAGE], stage_token[WRITE_STAGE]};
       end else if (issue_reserved[bank]) begin
-        bank_op[bank] = issue_fire ? BANK_ACC_READ : BANK_IDLE;
-        bank_address[bank] = {fill_tile, issue_token};
+        bank_op[bank] = BANK_ACC_READ;
+        bank_address[bank] = {issue_tile, issue_token};
       end else if (drain_read[bank]) begin
         bank_op[bank] = BANK_DRAIN_READ;
         bank_address[bank] = {drain_tile, drain_read_token};
@@ -317,12 +268,10 @@ module upc_issue
   // issue events
   always_ff @(posedge clk) begin
     if (logic_reset) begin
-      count_hold <= 1'b0;
       count_forward <= 1'b0;
       count_tile_in <= 1'b0;
     end else begin
-      count_hold <= issue_valid && !issue_fire && !lane_busy;
-      count_forward <= issue_fire && (|forward_way);
+      count_forward <= issue_valid && (|forward_way);
       count_tile_in <= issue_end;
     end
   end

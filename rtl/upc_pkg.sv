@@ -22,7 +22,7 @@ package upc_pkg;
   localparam int WRITE_EDGE = 7 + BEAT_CYCLES;
   localparam int FORWARD_FIRST = 2;
   localparam int FORWARD_LAST = WRITE_EDGE - 3;
-  localparam int SAME_BANK_HOLD = WRITE_EDGE - 2;
+  localparam int SAME_BANK_REFUSE = WRITE_EDGE - 2;
   localparam int HISTORY_LAST = WRITE_EDGE + 1;
 
   // clear sweep after reset

@@ -7,10 +7,12 @@ module upc_tile
   input  logic                            logic_reset,
 
   // fill side
+  input  logic                            accept_end,
   input  logic                            issue_end,
   input  logic [TILES-1:0]                end_in_flight,
   output logic                            fill_tile,
-  output logic [TILES-1:0][TOKEN_BITS:0]  release_count,
+  output logic                            fill_tile_next,
+  output logic [TOKEN_BITS:0]             fill_limit_next,
 
   // drain side
   output logic                            drain_start,
@@ -27,16 +29,22 @@ module upc_tile
 
   localparam logic [TOKEN_BITS:0] ALL_RELEASED = (TOKEN_BITS+1)'(TOKENS);
 
-  logic [1:0]       drains_queued;
-  logic             drain_running;
-  logic [TILES-1:0] refilled;
+  logic [1:0]                     drains_queued;
+  logic                           drain_running;
+  logic [TILES-1:0]               refilled;
+  logic [TILES-1:0][TOKEN_BITS:0] limit;
+  logic [TILES-1:0][TOKEN_BITS:0] limit_next;
+  logic [TILES-1:0][TOKEN_BITS:0] limit_stepped;
 
-  // fill tile changes when a tile end issues
+  // The fill tile changes when a tile end is accepted, because the beat offered in the next cycle
+  // already belongs to the other tile.
+  assign fill_tile_next = fill_tile ^ accept_end;
+
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       fill_tile <= 1'b0;
     end else begin
-      fill_tile <= fill_tile ^ issue_end;
+      fill_tile <= fill_tile_next;
     end
   end
 
@@ -73,15 +81,16 @@ module upc_tile
 
   queue_bound: assert property (@(posedge clk) disable iff (logic_reset) issue_end |-> (drains_queued != 2'd3) || drain_done);
 
-  // release count per tile
+  // Acceptance limit per tile: all tokens while the tile holds nothing unsent, none from the
+  // acceptance of its end until its drain starts, then the drain's count of zeroed tokens.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     logic tile_end;
     logic tile_step;
 
-    assign tile_end = issue_end && (fill_tile == tile);
+    assign tile_end = accept_end && (fill_tile == tile);
     assign tile_step = release_step && (drain_tile == tile) && !refilled[tile];
 
-    // a tile that ends again while its drain still runs keeps its count at 0 until the next drain
+    // a tile that ends again while its drain still runs keeps its limit at 0 until the next drain
     always_ff @(posedge clk) begin
       if (logic_reset) begin
         refilled[tile] <= 1'b0;
@@ -92,16 +101,21 @@ module upc_tile
       end
     end
 
+    assign limit_stepped[tile] = tile_step ? limit[tile] + 1'b1 : limit[tile];
+    assign limit_next[tile] = tile_end ? '0 : limit_stepped[tile];
+
     always_ff @(posedge clk) begin
       if (logic_reset) begin
-        release_count[tile] <= ALL_RELEASED;
-      end else if (tile_end) begin
-        release_count[tile] <= '0;
-      end else if (tile_step) begin
-        release_count[tile] <= release_count[tile] + 1'b1;
+        limit[tile] <= ALL_RELEASED;
+      end else begin
+        limit[tile] <= limit_next[tile];
       end
     end
   end
+
+  // The accepted end selects between two limits that are ready early, because it arrives late from
+  // the input port. The tile that ends is never the one selected.
+  assign fill_limit_next = accept_end ? limit_stepped[!fill_tile] : limit_stepped[fill_tile];
 
   // clear sweep, every bank writes zero to every word
   always_ff @(posedge clk) begin
