@@ -13,6 +13,15 @@ from upc_model import Beat, Event
 
 EXPERTS = 8
 
+# Events of the testbench alone; the model passes them by as points in the stream
+EVENT_OUTPUT_HOLD = 5
+EVENT_CHECK_REFUSED = 6
+
+# Causes of a refusal, as the testbench tells them from the port
+CAUSE_WORD = 1
+CAUSE_BANK = 2
+CAUSE_TOKEN = 3
+
 # Values seen by the special-values run
 SPECIAL_ELEMENTS = [
     0x0000, 0x8000, 0x0001, 0x8001, 0x0040, 0x8040, 0x007F, 0x0080, 0x0081, 0x3F80, 0xBF80,
@@ -202,10 +211,37 @@ def case_hazards(rng):
     return entries
 
 
+def output_hold(cycles):
+    return Event(EVENT_OUTPUT_HOLD, argument=cycles)
+
+
+def expect_refused(cause, cycles):
+    return Event(EVENT_CHECK_REFUSED, argument=cycles, detail=cause)
+
+
+def queued_short_tile(rng):
+    """A short tile ends while the other tile's drain is stalled, so its own drain is queued.
+
+    The next fill of the stalled tile is refused until the output moves and its drain releases
+    the token, and the first beat after that fill goes to the short tile, which its queued drain
+    has not released yet.
+    """
+    entries = [Event(model.EVENT_TOKENS, 8), output_hold(200)]
+    entries += routed_tile(rng, 1, tokens=8)
+    entries += [one_beat(rng, 3, 1), one_beat(rng, 5, 6, True)]
+    entries += [one_beat(rng, 0, 2), expect_refused(CAUSE_TOKEN, 50)]
+    beats = routed_tile(rng, 1, tokens=8)
+    entries += beats
+    entries += [one_beat(rng, 3, 1), expect_refused(CAUSE_TOKEN, 1)]
+    entries += end_tile(row(rng, 5, random_gate(rng), range(model.CHUNKS)))
+    return entries
+
+
 def case_out_stall(rng):
     entries = []
     for _ in range(3):
         entries += routed_tile(rng, 1, gap_chance=0.15)
+    entries += queued_short_tile(rng)
     return entries
 
 
@@ -422,6 +458,15 @@ def case_short_tiles(rng):
             beats += row(rng, rng.randrange(8, 128), random_gate(rng), range(model.CHUNKS))
         entries += end_tile(beats)
 
+    # A one-beat tile right behind a tile end, then at once a beat for the first tile's last word,
+    # which its drain has not started on yet
+    beats = routed_tile(rng, 1, tokens=8)
+    last = beats[-1]
+    entries += beats
+    entries.append(one_beat(rng, rng.randrange(8), rng.randrange(model.CHUNKS), True))
+    entries += [one_beat(rng, last.token, last.chunk), expect_refused(CAUSE_TOKEN, 8)]
+    entries += routed_tile(rng, 1, tokens=8)
+
     # Send whole tiles to show that nothing of earlier fills is left
     entries.append(Event(model.EVENT_TOKENS, 128))
     for _ in range(2):
@@ -437,7 +482,7 @@ def one_beat(rng, token, chunk, end=False, gap=0):
 
 
 def case_model_cases(rng):
-    """The stimulus of each case that the protocol models found against a broken rule (M-1 to M-8)."""
+    """The stimulus of each case that the protocol models found against a broken rule (M-1 to M-8), and DR-11."""
     entries = [Event(model.EVENT_TOKENS, 1)]
 
     # M-1: three one-beat tiles on consecutive cycles, then the same with the third beat open
@@ -474,6 +519,14 @@ def case_model_cases(rng):
     entries.append(one_beat(rng, 0, 0, True))
     entries += [one_beat(rng, token, 0) for token in range(1, 13)]
     entries.append(one_beat(rng, 13, 0, True))
+
+    # DR-11: with the output held, a tile end followed at once by a beat for a word that the other
+    # tile still holds unsent; it must wait for the release and add into zero
+    entries += [Event(model.EVENT_TOKENS, 4), output_hold(200)]
+    entries += end_tile([beat for token in range(4) for beat in row(rng, token, random_gate(rng), range(model.CHUNKS))])
+    entries += [one_beat(rng, 2, 5), one_beat(rng, 1, 3), one_beat(rng, 3, 7, True)]
+    entries += [one_beat(rng, 0, 0), expect_refused(CAUSE_TOKEN, 60)]
+    entries += [one_beat(rng, 0, 1), one_beat(rng, 1, 0), one_beat(rng, 0, 0), one_beat(rng, 3, 0, True)]
     return entries
 
 

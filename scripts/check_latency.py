@@ -8,16 +8,18 @@ import re
 import sys
 
 FAILURE = re.compile(r"assert\w* failed|ProcAssertFail|BENCH FAIL|\$error|^ERROR", re.I | re.M)
-SUMMARY = re.compile(r"^LATENCY beats=(\d+) dropped=(\d+) max=(\d+) plain=(\d+) plain_max=(\d+) "
-                     r"released=(\d+) released_max=(\d+)\s*$", re.M)
-WORST = re.compile(r"^latency: longest without a release wait: (.*)$", re.M)
+SUMMARY = re.compile(r"^LATENCY beats=(\d+) dropped=(\d+) min=(\d+) max=(\d+) exact=(\d+)\s*$", re.M)
+REFUSED = re.compile(r"^REFUSED cycles=(\d+) word=(\d+) bank=(\d+) token=(\d+) late=(\d+)\s*$", re.M)
 
-# Two tokens in each of two chunks give every relation that the hazard rules compare: the same
-# word, the same bank with another token, and another bank.
+# Two tokens in each of two chunks give every relation that the refusal and hazard rules compare:
+# the same word, the same bank with another token, and another bank.
 KEYS = ((0, 0), (0, 1), (1, 0), (1, 1))
 
 # Accept-to-write-back latency of the specification, for every accepted beat
 SPECIFIED_CYCLES = 10
+
+# Beats that may wait between acceptance and issue before the search gives up on a sequence
+QUEUE_LIMIT = 4
 
 
 def progress(text):
@@ -43,53 +45,81 @@ def package_constants(path):
             values[name] = int(eval(python, {"__builtins__": {}}, dict(values)))
         except (NameError, SyntaxError, ZeroDivisionError) as error:
             raise LatencyError(f"cannot evaluate {name} = {expression}: {error}")
-    for name in ("LANES", "BEAT_CYCLES", "WRITE_EDGE", "SAME_BANK_HOLD"):
+    for name in ("LANES", "BEAT_CYCLES", "WRITE_EDGE"):
         if name not in values:
             raise LatencyError(f"{name} is not in {path}")
     return values
 
 
-def worst_wait(beat_cycles, same_bank_hold):
-    """Most cycles from a beat's acceptance to the cycle in which it leaves the issue register.
+def worst_wait(beat_cycles, write_edge, rules=("word", "bank")):
+    """Most cycles an accepted beat waits before it issues, beyond the one edge to the issue register.
 
-    Every sequence of beats and idle cycles is explored, and the issue register may wait for a
-    release in any cycle. Beats that were waiting in such a cycle are left out of the maximum."""
-    chunk = {key: key[0] for key in KEYS}
-    start = (True, (), None, (None,) * same_bank_hold)
+    Every sequence of offered beats, tile ends and idle cycles is explored. The row input refuses a
+    beat of the same word as the beat accepted one edge earlier (an in_end beat moves the next beat
+    to the other tile), a beat of the same bank as the beat accepted W - 2 edges earlier, and, in any
+    cycle, a beat whose token is not released. At 8 lanes it takes no beat in the cycle after an
+    acceptance. Accepted beats then meet the issue register's hazard table: held while a beat of the
+    same word issued one edge ahead, a beat of the same bank W - 2 edges ahead, or at 8 lanes the
+    second half of the beat ahead is in the multipliers.
+
+    A history keeps the whole key one edge back and the bank alone further back, which is all the
+    rules compare. The search stops at the first wait that breaks the specification's latency, and
+    then gives that wait alone."""
+    bank_distance = write_edge - 2
+    empty = (None,) * bank_distance
+    offers = [None] + [(token, chunk, end) for token, chunk in KEYS for end in (False, True)]
+
+    def shifted(history, beat):
+        return (beat,) + tuple(None if entry is None else entry[1] for entry in history[:1]) + history[1:-1]
+
+    def same_word(beat, history):
+        ahead = history[0]
+        return ahead is not None and not ahead[2] and ahead[:2] == beat[:2]
+
+    def same_bank(beat, history):
+        return history[bank_distance - 1] == beat[1]
+
+    start = (empty, (), empty)
     seen = {start}
     frontier = [start]
     worst = 0
+    overflow = None
     while frontier:
         following = []
-        for ready, queue, held, stages in frontier:
-            for release in (False, True):
-                fire = False
-                if held is not None:
-                    key = held[0]
-                    fire = not (release or stages[0] == key or stages[-1] == chunk[key]
-                                or any(stage is not None for stage in stages[:beat_cycles - 1]))
-                    if fire and not held[2]:
-                        worst = max(worst, held[1])
+        for accepted, queue, issued in frontier:
+            for offer in offers:
+                for token_refused in ((False, True) if offer else (False,)):
+                    ready = not (beat_cycles > 1 and accepted[0] is not None)
+                    accept = (offer is not None and ready and not token_refused
+                              and not ("word" in rules and same_word(offer, accepted))
+                              and not ("bank" in rules and same_bank(offer, accepted)))
 
-                # Age the beats of this cycle; a release wait marks them all
-                marked = release and held is not None
-                rest = list(queue)
-                issue = held if held is not None and not fire else None
-                if rest and issue is None:
-                    issue = rest.pop(0)
-                waiting = [(beat[0], 0, True) if beat[2] or marked else (beat[0], beat[1] + 1, False)
-                           for beat in ([issue] if issue else []) + rest]
-                issue, rest = (waiting[0], tuple(waiting[1:])) if issue else (None, tuple(waiting))
-                scoreboard = (held[0] if fire else None,) + (
-                    (chunk[stages[0]] if stages[0] is not None else None),) + stages[1:-1]
+                    # The oldest waiting beat issues at this edge unless a hazard holds it
+                    waiting = list(queue)
+                    fired = None
+                    if waiting:
+                        beat, wait = waiting[0]
+                        lanes_busy = beat_cycles > 1 and issued[0] is not None
+                        if not (same_word(beat, issued) or same_bank(beat, issued) or lanes_busy):
+                            fired = beat
+                            worst = max(worst, wait)
+                            waiting.pop(0)
+                        elif write_edge + 2 + wait > SPECIFIED_CYCLES:
+                            return wait + 1, len(seen)
+                    waiting = [(beat, wait + 1) for beat, wait in waiting]
+                    if accept:
+                        waiting.append((offer, 0))
+                    if len(waiting) > QUEUE_LIMIT:
+                        overflow = overflow or "more than %d accepted beats wait to issue" % QUEUE_LIMIT
+                        continue
 
-                for push in ((None,) + KEYS) if ready else (None,):
-                    entries = rest + (((push, 0, False),) if push is not None else ())
-                    state = (len(entries) != 2, entries, issue, scoreboard)
+                    state = (shifted(accepted, offer if accept else None), tuple(waiting), shifted(issued, fired))
                     if state not in seen:
                         seen.add(state)
                         following.append(state)
         frontier = following
+    if overflow:
+        raise LatencyError(f"the search found {overflow}")
     return worst, len(seen)
 
 
@@ -114,15 +144,15 @@ def main():
     try:
         # Bound from the pipeline and the worst wait before issue
         values = package_constants(options.package)
-        write_edge = values["WRITE_EDGE"]
-        progress(f"LANES {values['LANES']}, BEAT_CYCLES {values['BEAT_CYCLES']}, WRITE_EDGE {write_edge}, "
-                 f"SAME_BANK_HOLD {values['SAME_BANK_HOLD']}")
-        if values["SAME_BANK_HOLD"] < 2 or values["BEAT_CYCLES"] < 1:
-            raise LatencyError("SAME_BANK_HOLD below 2 or BEAT_CYCLES below 1 is not modelled")
-        edges, states = worst_wait(values["BEAT_CYCLES"], values["SAME_BANK_HOLD"])
-        bound = write_edge + edges
-        progress(f"worst wait {edges - 1} cycles beyond a free pipeline ({states} states of the input and "
-                 f"issue registers searched), so the bound is WRITE_EDGE + 1 + {edges - 1} = {bound} cycles")
+        lanes, beat_cycles, write_edge = values["LANES"], values["BEAT_CYCLES"], values["WRITE_EDGE"]
+        progress(f"LANES {lanes}, BEAT_CYCLES {beat_cycles}, WRITE_EDGE {write_edge}")
+        if lanes not in (8, 16) or beat_cycles != 16 // lanes or write_edge != 7 + beat_cycles:
+            raise LatencyError("the package does not give W = 7 + 16 / LANES with BEAT_CYCLES = 16 / LANES")
+        wait, states = worst_wait(beat_cycles, write_edge)
+        bound = write_edge + 1 + wait
+        progress(f"worst wait before issue {wait} cycles under the refusal rule ({states} states of the row input "
+                 f"and issue register searched), so every beat is written WRITE_EDGE + 1 + {wait} = {bound} cycles "
+                 f"after its acceptance")
 
         # Each bench run's measurement
         results = []
@@ -136,21 +166,26 @@ def main():
             lines = [line for line in log.split("\n") if line.strip() and not line.startswith("- ")]
             passed = status == "0" and lines and lines[-1].strip() == "BENCH PASS" and not FAILURE.search(log)
             summaries = SUMMARY.findall(log)
-            if passed and len(summaries) != 1:
-                raise LatencyError(f"run {run} has {len(summaries)} LATENCY lines, expected one")
+            refusals = REFUSED.findall(log)
             if not passed:
-                progress(f"run {run:<16} exit {status}, FAIL")
+                failure = FAILURE.search(log)
+                progress(f"run {run:<16} exit {status}, FAIL" + (f": {failure.group(0)}" if failure else ""))
+                for line in log.split("\n"):
+                    if "BENCH FAIL" in line:
+                        progress(f"  {line.strip()}")
                 results.append((run, None, None))
                 continue
-            beats, dropped, longest, plain, plain_max, released, released_max = map(int, summaries[0])
-            if beats == 0 or beats != plain + released:
-                raise LatencyError(f"run {run} measured {beats} beats, {plain} plain and {released} released")
-            worst = WORST.search(log)
-            progress(f"run {run:<16} {beats:5} beats, longest {longest:3} cycles; without a release wait "
-                     f"{plain:5} beats, longest {plain_max:2}; {released:3} waited for a release, longest "
-                     f"{released_max:3}; {dropped} dropped by a reset")
-            results.append((run, (beats, dropped, longest, plain, plain_max, released, released_max),
-                            worst.group(1) if worst else "not reported"))
+            if len(summaries) != 1 or len(refusals) != 1:
+                raise LatencyError(f"run {run} has {len(summaries)} LATENCY and {len(refusals)} REFUSED lines, "
+                                   f"expected one each")
+            beats, dropped, shortest, longest, exact = map(int, summaries[0])
+            cycles, word, bank, token, late = map(int, refusals[0])
+            if beats == 0:
+                raise LatencyError(f"run {run} measured no beat")
+            progress(f"run {run:<16} {beats:5} beats, {shortest} to {longest} cycles, {exact} exactly {bound}; "
+                     f"{dropped} dropped by a reset; refused {cycles} cycles: word {word}, bank {bank}, "
+                     f"token {token}")
+            results.append((run, (beats, dropped, shortest, longest, exact), (cycles, word, bank, token, late)))
     except LatencyError as error:
         print(f"check_latency: FAIL {error}")
         return 2
@@ -159,30 +194,28 @@ def main():
     if failed:
         print(f"check_latency: FAIL runs {' '.join(failed)} failed, so their latency is not measured")
         return 1
-    over = [(run, figures[4], worst) for run, figures, worst in results if figures[4] > bound]
-    for run, longest, worst in over:
-        print(f"check_latency: run {run}: {worst}")
-    if over:
-        print(f"check_latency: FAIL a beat that waited for no release was written more than {bound} cycles "
-              f"after its acceptance, in " + ", ".join(f"{run} ({longest} cycles)" for run, longest, _ in over))
+    if bound > SPECIFIED_CYCLES:
+        print(f"check_latency: FAIL the refusal rule leaves {bound} cycles from acceptance to write, over the "
+              f"specification's {SPECIFIED_CYCLES}")
         return 1
-    beats = sum(figures[0] for _, figures, _ in results)
-    released = sum(figures[5] for _, figures, _ in results)
-    plain_run, plain_figures, _ = max(results, key=lambda result: result[1][4])
-    longest_run, longest_figures, _ = max(results, key=lambda result: result[1][2])
-    progress(f"every beat that waited for no release was written within the interface specification's "
-             f"{bound} cycles of its acceptance (longest {plain_figures[4]}, run {plain_run}); {beats} beats "
-             f"in {len(results)} runs, of which {released} waited for a release")
 
-    # The specification's figure holds for every accepted beat
-    late = [(run, figures[2]) for run, figures, _ in results if figures[2] > SPECIFIED_CYCLES]
+    # The specification's figure holds for every accepted beat, with no class of beat left out
+    beats = sum(figures[0] for _, figures, _ in results)
+    late = [(run, figures[3]) for run, figures, _ in results if figures[3] > SPECIFIED_CYCLES]
     if late:
+        longest_run, longest = max(late, key=lambda item: item[1])
         print(f"check_latency: FAIL the specification's {SPECIFIED_CYCLES} cycles from acceptance to write is "
-              f"exceeded in {len(late)} of {len(results)} runs, longest {longest_figures[2]} cycles in run "
-              f"{longest_run}: " + ", ".join(f"{run} {longest}" for run, longest in late))
+              f"exceeded in {len(late)} of {len(results)} runs, longest {longest} cycles in run {longest_run}: "
+              + ", ".join(f"{run} {cycles}" for run, cycles in late))
         return 1
-    print(f"check_latency: PASS every beat written within the specification's {SPECIFIED_CYCLES} cycles of "
-          f"its acceptance (longest {longest_figures[2]}, run {longest_run})")
+    inexact = [run for run, figures, _ in results if figures[4] != figures[0]]
+    if inexact:
+        print(f"check_latency: FAIL beats not written exactly {bound} cycles after acceptance in " + ", ".join(inexact))
+        return 1
+    refused = [sum(counts[index] for _, _, counts in results) for index in range(4)]
+    print(f"check_latency: PASS all {beats} beats of {len(results)} runs written exactly {bound} cycles after "
+          f"their acceptance, within the specification's {SPECIFIED_CYCLES}; refused {refused[0]} cycles: "
+          f"word {refused[1]}, bank {refused[2]}, token {refused[3]}")
     return 0
 
 

@@ -65,20 +65,29 @@ CHECKS_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(o
 CHECKS_BENCH_RUNS = $(shell python3 -c 'import json; \
   print(" ".join(args.replace(" ", ",") for args in json.load(open("design.json"))["bench"]["plusargs"]))')
 CHECKS_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-# Plusargs added to every run, for example "+latency_hold_test=hazards +latency_hold=1070" to hold
-# that beat of run hazards past its turn
+# Plusargs added to every run, and the RTL files, which a scratch copy may replace
 LATENCY_PLUSARGS ?=
+LATENCY_RTL ?= $(CHECKS_RTL)
+# 16 lanes as the package sets them, or 8 in a copy of the RTL
+LATENCY_LANES ?= 16
+LATENCY_DIR = $(CHECKS_BUILD)/latency$(if $(filter 8,$(LATENCY_LANES)),_lanes8)
 
 check-latency:
-	@rm -rf $(CHECKS_BUILD)/latency && mkdir -p $(CHECKS_BUILD)/latency
-	@printf '%s\n' $(CHECKS_RTL) $(CHECKS_SIM_MODELS) $(CHECKS_BENCH_FILES) > $(CHECKS_BUILD)/latency/files.f
+	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)/rtl
+	@cp $(LATENCY_RTL) $(LATENCY_DIR)/rtl/
+	@sed -i -E 's/(localparam int LANES = )16;/\1$(LATENCY_LANES);/' $(LATENCY_DIR)/rtl/upc_pkg.sv
+	@grep -q -E 'localparam int LANES = $(LATENCY_LANES);' $(LATENCY_DIR)/rtl/upc_pkg.sv \
+	  || { echo "check_latency: FAIL LANES $(LATENCY_LANES) not set in the package copy"; exit 1; }
+	@printf '%s\n' $(addprefix $(LATENCY_DIR)/rtl/,$(notdir $(LATENCY_RTL))) $(CHECKS_SIM_MODELS) $(CHECKS_BENCH_FILES) \
+	  > $(LATENCY_DIR)/files.f
 	@for args in $(CHECKS_BENCH_RUNS); do \
 	  run=$$(echo $$args | sed 's/^+//' | tr -c 'a-zA-Z0-9_\n' '_'); \
-	  $(call run_simulation,$(CHECKS_BUILD)/latency/files.f,upc_tb) $$(echo $$args | tr ',' ' ') \
-	    $(LATENCY_PLUSARGS) +period_ns=$(CHECKS_PERIOD_NS) > $(CHECKS_BUILD)/latency/$$run.log 2>&1; \
-	  echo $$? > $(CHECKS_BUILD)/latency/$$run.status; \
+	  echo "check_latency: running $$run at $(LATENCY_LANES) lanes"; \
+	  $(call run_simulation,$(LATENCY_DIR)/files.f,upc_tb) $$(echo $$args | tr ',' ' ') \
+	    $(LATENCY_PLUSARGS) +period_ns=$(CHECKS_PERIOD_NS) > $(LATENCY_DIR)/$$run.log 2>&1; \
+	  echo $$? > $(LATENCY_DIR)/$$run.status; \
 	done
-	@python3 scripts/check_latency.py --package rtl/upc_pkg.sv --design design.json --runs $(CHECKS_BUILD)/latency
+	@python3 scripts/check_latency.py --package $(LATENCY_DIR)/rtl/upc_pkg.sv --design design.json --runs $(LATENCY_DIR)
 
 # Cells of a final layout by kind
 # No file prerequisites, so that pointing the target at another build's

@@ -14,11 +14,11 @@ module upc_four_state_tb;
   logic         rst_n = 1'b0;
   logic         presetn = 1'b0;
   logic         in_valid = 1'b0;
-  logic [255:0] in_data = '0;
-  logic [6:0]   in_token = '0;
-  logic [2:0]   in_chunk = '0;
-  logic [15:0]  in_gate = '0;
-  logic         in_end = 1'b0;
+  logic [255:0] in_data = 'x;
+  logic [6:0]   in_token = 'x;
+  logic [2:0]   in_chunk = 'x;
+  logic [15:0]  in_gate = 'x;
+  logic         in_end = 1'bx;
   logic         out_ready = 1'b0;
   logic         apb_sel = 1'b0;
   logic         apb_enable = 1'b0;
@@ -57,6 +57,8 @@ module upc_four_state_tb;
   bit output_taken = 1'b0;
   bit apb_done = 1'b0;
   int unknowns = 0;
+  int idle_known = 0;
+  int offer_known = 0;
 
   task automatic unknown(string port);
     unknowns++;
@@ -67,7 +69,8 @@ module upc_four_state_tb;
 
   always @(negedge clk) begin
     if (clk_watch) begin
-      if ($isunknown(in_ready)) unknown("in_ready");
+      if ($isunknown(in_ready)) unknown(in_valid === 1'b0 && $isunknown(in_token) ? "in_ready with an unknown idle header" : "in_ready");
+      if (in_valid === 1'b0 && $isunknown({in_data, in_token, in_chunk, in_gate, in_end}) && in_ready === 1'b1) idle_known++;
       if ($isunknown(out_valid)) unknown("out_valid");
       if ($isunknown(out_end)) unknown("out_end");
       if ($isunknown(scan_out)) unknown("scan_out");
@@ -117,6 +120,29 @@ module upc_four_state_tb;
     end
   end
 
+  task automatic idle_header();
+    in_valid = 1'b0;
+    in_data = 'x;
+    in_token = 'x;
+    in_chunk = 'x;
+    in_gate = 'x;
+    in_end = 1'bx;
+  endtask
+
+  // Offer a beat with a known token and chunk but unknown data, gate and end for part of a cycle,
+  // and withdraw it before the edge
+  task automatic offer_unknown_data(input int chunk);
+    @(negedge clk);
+    #0.1;
+    in_valid = 1'b1;
+    in_token = 7'd9;
+    in_chunk = 3'(chunk);
+    #0.1;
+    if ($isunknown(in_ready)) unknown("in_ready with unknown data, gate and end");
+    else offer_known++;
+    idle_header();
+  endtask
+
   initial begin
     // Hold both resets
     $display("check_four_state: both resets asserted");
@@ -148,10 +174,15 @@ module upc_four_state_tb;
       in_end = chunk == 7;
       do @(posedge clk); while (in_ready !== 1'b1);
       @(negedge clk);
+      idle_header();
     end
-    in_valid = 1'b0;
-    in_end = 1'b0;
     $display("check_four_state: row of 8 beats accepted at %0.3f ns", $realtime);
+
+    // The header stays unknown while no beat is offered
+    for (int chunk = 0; chunk < 8; chunk++) offer_unknown_data(chunk);
+    repeat (16) @(negedge clk);
+    $display("check_four_state: %0d idle cycles with an unknown header and in_ready high, %0d offers with unknown data",
+             idle_known, offer_known);
 
     // Take the drained words
     out_ready = 1'b1;
@@ -165,6 +196,8 @@ module upc_four_state_tb;
 
     if (unknowns > 0) begin
       $error("check_four_state: FAIL %0d unknown port values", unknowns);
+    end else if (idle_known == 0 || offer_known != 8) begin
+      $error("check_four_state: FAIL in_ready was not seen high with an unknown idle header");
     end else begin
       $display("check_four_state: PASS no unknown control output after reset, no unknown output after its first transfer");
     end

@@ -42,6 +42,8 @@ define tb_run_all
 	  last=$$(grep -v -E '^- ' $(2)/$$run.log | grep -v -E '^\s*$$' | tail -n 1); \
 	  figure=$$(grep -h -E '^FIGURE ' $(2)/$$run.log | tr '\n' ' '); \
 	  figure="$$figure$$(grep -h -o -E '^LATENCY .* max=[0-9]+' $(2)/$$run.log | sed -E 's/.* max=/latency max /')"; \
+	  figure="$$figure$$(grep -h -o -E '^REFUSED cycles=[0-9]+ word=[0-9]+ bank=[0-9]+ token=[0-9]+' $(2)/$$run.log \
+	    | sed -E 's/REFUSED cycles=([0-9]+) word=([0-9]+) bank=([0-9]+) token=([0-9]+)/, refused \1: word \2 bank \3 token \4/')"; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
 	     ! grep -q -E 'BENCH FAIL|%Error|Assertion failed|\$$error' $(2)/$$run.log; then \
 	    printf "bench: %-12s PASS %6.1f s %s\n" $$run $$seconds "$$figure"; \

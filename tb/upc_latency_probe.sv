@@ -1,74 +1,90 @@
-// Accept-to-write latency probe
+// Accept-to-write latency and refusal probe
 
 module upc_latency_probe;
 
   import upc_pkg::*;
 
   localparam int DEPTH = 64;
-  localparam int EXTRA_BINS = 24;
+  localparam int LATENCY = WRITE_EDGE + 1;
+  localparam int BANK_DISTANCE = WRITE_EDGE - 2;
+  localparam int HISTORY = WRITE_EDGE;
 
-  // causes of waiting
-  localparam int WAIT_BEHIND = 0;
-  localparam int WAIT_KEY = 1;
-  localparam int WAIT_BANK = 2;
-  localparam int WAIT_LANES = 3;
-  localparam int WAIT_RELEASE = 4;
-  localparam int WAIT_CAUSES = 5;
-
-  // beats accepted and not yet written, oldest first, the first `issued` of them past issue
+  // beats accepted and not yet written, oldest first
   int                    beat_number [DEPTH];
   longint                accept_edge [DEPTH];
-  longint                fire_edge [DEPTH];
   logic [TOKEN_BITS-1:0] beat_token [DEPTH];
   logic [CHUNK_BITS-1:0] beat_chunk [DEPTH];
   logic                  beat_tile [DEPTH];
-  logic                  beat_end [DEPTH];
-  int                    beat_wait [DEPTH][WAIT_CAUSES];
+  bit                    beat_late [DEPTH];
   int                    oldest = 0;
   int                    pending = 0;
-  int                    issued = 0;
+
+  // beats accepted at the last edges, index k for k edges ago
+  bit                    recent_valid [1:HISTORY];
+  logic [TOKEN_BITS-1:0] recent_token [1:HISTORY];
+  logic [CHUNK_BITS-1:0] recent_chunk [1:HISTORY];
+  bit                    recent_end [1:HISTORY];
 
   longint edge_number = 0;
   int     accepted = 0;
   logic   tile_next = 1'b0;
+
+  // Acceptance limit of each tile, followed from the banks' own drain reads and zero-writes
+  bit     tile_unsent [TILES];
+  bit     tile_draining [TILES];
+  int     tile_released [TILES];
+  int     zero_writes [TILES][TOKENS];
+  int     late_run = 0;
 
   // results of the run
   int     written = 0;
   int     dropped = 0;
   int     latency_min = 0;
   int     latency_max = 0;
-  int     plain = 0;
-  int     plain_max = 0;
-  int     released = 0;
-  int     released_max = 0;
-  int     extra_count [EXTRA_BINS + 1];
-  longint cause_cycles [WAIT_CAUSES];
-  int     cause_beats [WAIT_CAUSES];
-  string  worst_text = "none";
+  int     exact = 0;
+  int     refused_cycles = 0;
+  int     refused_word = 0;
+  int     refused_bank = 0;
+  int     refused_token = 0;
+  int     window_total = 0;
+  int     window_word = 0;
+  int     window_bank = 0;
+  int     late_cycles = 0;
+  int     late_longest = 0;
 
   initial begin
-    foreach (extra_count[bin]) extra_count[bin] = 0;
-    foreach (cause_cycles[cause]) begin
-      cause_cycles[cause] = 0;
-      cause_beats[cause] = 0;
+    for (int k = 1; k <= HISTORY; k++) recent_valid[k] = 1'b0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_unsent[tile] = 1'b0;
+      tile_draining[tile] = 1'b0;
+      tile_released[tile] = TOKENS;
     end
   end
-
-  function automatic string cause_name(input int cause);
-    case (cause)
-      WAIT_BEHIND: return "behind another beat";
-      WAIT_KEY: return "same word held";
-      WAIT_BANK: return "same bank held";
-      WAIT_LANES: return "second half of the beat ahead";
-      default: return "waiting for release";
-    endcase
-  endfunction
 
   function automatic int slot(input int offset);
     return (oldest + offset) % DEPTH;
   endfunction
 
-  function automatic logic [BANK_ADDR_BITS-1:0] write_address(input int bank);
+  function automatic int limit_of(input logic tile);
+    if (tile_unsent[tile]) return 0;
+    if (tile_draining[tile]) return tile_released[tile];
+    return TOKENS;
+  endfunction
+
+  function automatic bank_op_t bank_command(input int bank);
+    case (bank)
+      0: return upc_tb.dut.u_bank0.op;
+      1: return upc_tb.dut.u_bank1.op;
+      2: return upc_tb.dut.u_bank2.op;
+      3: return upc_tb.dut.u_bank3.op;
+      4: return upc_tb.dut.u_bank4.op;
+      5: return upc_tb.dut.u_bank5.op;
+      6: return upc_tb.dut.u_bank6.op;
+      default: return upc_tb.dut.u_bank7.op;
+    endcase
+  endfunction
+
+  function automatic logic [BANK_ADDR_BITS-1:0] bank_address(input int bank);
     case (bank)
       0: return upc_tb.dut.u_bank0.address;
       1: return upc_tb.dut.u_bank1.address;
@@ -88,9 +104,6 @@ module upc_latency_probe;
     int bank;
     int index;
     int latency;
-    int extra;
-    int holds;
-    bit waited_release;
     strobe = upc_tb.dut.bank_write_strobe;
     if ($isunknown(strobe)) begin
       upc_tb.fail($sformatf("bank write strobe is %b", strobe));
@@ -101,107 +114,174 @@ module upc_latency_probe;
       upc_tb.fail($sformatf("sums written on banks %b at one edge", strobe));
       return;
     end
-    if (issued == 0) begin
-      upc_tb.fail($sformatf("sum written on bank strobe %b with no beat issued", strobe));
+    if (pending == 0) begin
+      upc_tb.fail($sformatf("sum written on bank strobe %b with no beat accepted", strobe));
       return;
     end
     bank = $clog2(strobe);
     index = slot(0);
-    if (bank != beat_chunk[index] || write_address(bank) != {beat_tile[index], beat_token[index]}) begin
+    if (bank != beat_chunk[index] || bank_address(bank) != {beat_tile[index], beat_token[index]}) begin
       upc_tb.fail($sformatf("beat %0d (tile %0d token %0d chunk %0d) written on bank %0d at address 0x%02h",
                             beat_number[index], beat_tile[index], beat_token[index], beat_chunk[index],
-                            bank, write_address(bank)));
+                            bank, bank_address(bank)));
     end
-    if (edge_number - fire_edge[index] != WRITE_EDGE - 1) begin
-      upc_tb.fail($sformatf("beat %0d written %0d edges after it left the issue register",
-                            beat_number[index], edge_number - fire_edge[index]));
-    end
-
-    // Split the wait into its causes
     latency = int'(edge_number - accept_edge[index]);
-    extra = latency - (WRITE_EDGE + 1);
-    holds = 0;
-    for (int cause = WAIT_KEY; cause < WAIT_CAUSES; cause++) holds += beat_wait[index][cause];
-    beat_wait[index][WAIT_BEHIND] = extra - holds;
-    if (extra - holds < 0 || extra - holds > 1) begin
-      upc_tb.fail($sformatf("beat %0d: %0d cycles from acceptance to write with %0d hold cycles",
-                            beat_number[index], latency, holds));
+    if (latency != LATENCY && !beat_late[index]) begin
+      upc_tb.fail($sformatf("beat %0d (token %0d chunk %0d) written %0d cycles after its acceptance, not %0d",
+                            beat_number[index], beat_token[index], beat_chunk[index], latency, LATENCY));
     end
-    for (int cause = 0; cause < WAIT_CAUSES; cause++) begin
-      cause_cycles[cause] += beat_wait[index][cause];
-      if (beat_wait[index][cause] != 0) cause_beats[cause]++;
-    end
-
-    // Count it
-    waited_release = beat_wait[index][WAIT_RELEASE] != 0;
     if (written == 0 || latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
+    if (latency == LATENCY) exact++;
     written++;
-    if (waited_release) begin
-      released++;
-      if (latency > released_max) released_max = latency;
-    end else begin
-      plain++;
-      extra_count[extra > EXTRA_BINS ? EXTRA_BINS : extra]++;
-      if (latency > plain_max || plain == 1) begin
-        plain_max = latency;
-        worst_text = $sformatf("beat %0d (token %0d chunk %0d), accepted at edge %0d, written at edge %0d, %0d cycles",
-                               beat_number[index], beat_token[index], beat_chunk[index],
-                               accept_edge[index], edge_number, latency);
-        for (int cause = 0; cause < WAIT_CAUSES; cause++) begin
-          if (beat_wait[index][cause] != 0) begin
-            worst_text = {worst_text, $sformatf(", %s %0d", cause_name(cause), beat_wait[index][cause])};
-          end
-        end
-      end
-    end
     oldest = slot(1);
     pending--;
-    issued--;
   endtask
 
-  // A beat leaves the issue register at the edge after a cycle with issue_fire
-  task automatic take_issue();
+  // Fail the oldest beat as soon as it is overdue, so that a held beat shows at its own edge
+  task automatic take_overdue();
     int index;
-    if ($isunknown(upc_tb.dut.u_issue.issue_fire)) begin
-      upc_tb.fail("issue_fire is unknown");
-      return;
+    if (pending == 0) return;
+    index = slot(0);
+    if (!beat_late[index] && edge_number - accept_edge[index] > LATENCY) begin
+      beat_late[index] = 1'b1;
+      upc_tb.fail($sformatf("beat %0d (token %0d chunk %0d), accepted at edge %0d, not written %0d cycles after",
+                            beat_number[index], beat_token[index], beat_chunk[index], accept_edge[index],
+                            LATENCY));
     end
-    if (!upc_tb.dut.u_issue.issue_fire) return;
-    if (issued == pending) begin
-      upc_tb.fail("a beat leaves the issue register that was never accepted");
-      return;
-    end
-    index = slot(issued);
-    if (upc_tb.dut.u_issue.issue_token != beat_token[index] || upc_tb.dut.u_issue.issue_chunk != beat_chunk[index]
-        || upc_tb.dut.u_issue.issue_last != beat_end[index]) begin
-      upc_tb.fail($sformatf("beat %0d leaves the issue register as token %0d chunk %0d end %0d", beat_number[index],
-                            upc_tb.dut.u_issue.issue_token, upc_tb.dut.u_issue.issue_chunk,
-                            upc_tb.dut.u_issue.issue_last));
-    end
-    fire_edge[index] = edge_number;
-    issued++;
   endtask
 
-  // Charge a cycle in which the issue register holds its beat to every beat still waiting
-  task automatic take_hold();
-    int cause;
-    if (upc_tb.dut.u_issue.issue_valid !== 1'b1 || upc_tb.dut.u_issue.issue_fire !== 1'b0) return;
-    if (upc_tb.dut.u_issue.release_wait === 1'b1) cause = WAIT_RELEASE;
-    else if (upc_tb.dut.u_issue.key_hold === 1'b1) cause = WAIT_KEY;
-    else if (upc_tb.dut.u_issue.bank_hold === 1'b1) cause = WAIT_BANK;
-    else if (upc_tb.dut.u_issue.lane_busy === 1'b1) cause = WAIT_LANES;
-    else begin
-      upc_tb.fail("the issue register holds its beat for no cause");
+  // Follow each tile's drain: it starts with a read of token 0, and a token is released once its
+  // eight zero-writes have landed, in token order
+  task automatic take_drain();
+    bank_op_t op;
+    logic [BANK_ADDR_BITS-1:0] address;
+    int tile;
+    int token;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      op = bank_command(bank);
+      address = bank_address(bank);
+      tile = address[BANK_ADDR_BITS-1];
+      token = address[TOKEN_BITS-1:0];
+      if (op == BANK_DRAIN_READ && token == 0 && tile_unsent[tile]) begin
+        tile_unsent[tile] = 1'b0;
+        tile_draining[tile] = 1'b1;
+        tile_released[tile] = 0;
+        for (int index = 0; index < TOKENS; index++) zero_writes[tile][index] = 0;
+      end
+      if (op == BANK_WRITE_ZERO && tile_draining[tile]) zero_writes[tile][token]++;
+    end
+    for (tile = 0; tile < TILES; tile++) begin
+      while (tile_draining[tile] && tile_released[tile] < TOKENS && zero_writes[tile][tile_released[tile]] == CHUNKS) begin
+        tile_released[tile]++;
+      end
+      if (tile_draining[tile] && tile_released[tile] == TOKENS) tile_draining[tile] = 1'b0;
+    end
+  endtask
+
+  // Check the refusal of the offered beat against the beats accepted at the last edges
+  task automatic take_refusal();
+    logic valid;
+    logic ready;
+    logic ready_base;
+    logic word;
+    logic bank;
+    logic token;
+    logic accept;
+    bit want_word;
+    bit want_bank;
+    bit want_token;
+    int limit;
+    valid = upc_tb.in_valid;
+    ready = upc_tb.in_ready;
+    ready_base = upc_tb.dut.u_in.ready_base;
+    word = upc_tb.dut.u_in.refuse_word;
+    bank = upc_tb.dut.u_in.refuse_bank;
+    token = upc_tb.dut.u_in.refuse_token;
+    accept = upc_tb.dut.u_in.accept;
+    if ($isunknown({ready, ready_base, accept})) begin
+      upc_tb.fail($sformatf("in_ready %b, ready_base %b, accept %b", ready, ready_base, accept));
       return;
     end
-    for (int offset = issued; offset < pending; offset++) beat_wait[slot(offset)][cause]++;
+    if (accept !== (valid && ready)) begin
+      upc_tb.fail($sformatf("internal accept %b with in_valid %b and in_ready %b", accept, valid, ready));
+    end
+    if (BEAT_CYCLES > 1 && recent_valid[1] && ready_base) begin
+      upc_tb.fail("readiness high in the cycle after an acceptance at 8 lanes");
+    end
+    if (valid !== 1'b1) return;
+    if ($isunknown({word, bank, token})) begin
+      upc_tb.fail($sformatf("refusal causes word %b bank %b token %b", word, bank, token));
+      return;
+    end
+    if (ready !== (ready_base && !(word || bank || token))) begin
+      upc_tb.fail($sformatf("in_ready %b with ready_base %b and refusals word %b bank %b token %b",
+                            ready, ready_base, word, bank, token));
+    end
+
+    // A word match needs the same tile, so an in_end beat one edge ahead arms none
+    want_word = recent_valid[1] && !recent_end[1] && recent_token[1] == upc_tb.in_token
+                && recent_chunk[1] == upc_tb.in_chunk;
+    want_bank = recent_valid[BANK_DISTANCE] && recent_chunk[BANK_DISTANCE] == upc_tb.in_chunk;
+    if (word !== want_word) begin
+      upc_tb.fail($sformatf("token %0d chunk %0d: word refusal %b, expected %0d", upc_tb.in_token,
+                            upc_tb.in_chunk, word, want_word));
+    end
+    if (bank !== want_bank) begin
+      upc_tb.fail($sformatf("token %0d chunk %0d: bank refusal %b, expected %0d", upc_tb.in_token,
+                            upc_tb.in_chunk, bank, want_bank));
+    end
+
+    // A token refusal may trail the landing of the zero-writes, never lead it
+    limit = limit_of(tile_next);
+    want_token = int'(upc_tb.in_token) >= limit;
+    if (want_token && !token) begin
+      upc_tb.fail($sformatf("token %0d of tile %0d not refused, acceptance limit %0d", upc_tb.in_token, tile_next,
+                            limit));
+    end
+    if (!want_token && token && ready_base) begin
+      late_cycles++;
+      late_run++;
+      if (late_run > late_longest) late_longest = late_run;
+    end else begin
+      late_run = 0;
+    end
+
+    if (ready_base && (word || bank || token)) begin
+      refused_cycles++;
+      if (word) refused_word++;
+      if (bank) refused_bank++;
+      if (token) refused_token++;
+    end
+
+    // The same cycles as the bench counts at the port
+    if (upc_tb.refusal_window && !(BEAT_CYCLES > 1 && recent_valid[1]) && !ready) begin
+      window_total++;
+      if (word) window_word++;
+      if (bank) window_bank++;
+    end
   endtask
 
   task automatic take_accept();
     int index;
-    if (upc_tb.in_valid !== 1'b1 || upc_tb.in_ready !== 1'b1) return;
+    logic accepted_now;
+    accepted_now = upc_tb.in_valid === 1'b1 && upc_tb.in_ready === 1'b1;
+    for (int k = HISTORY; k > 1; k--) begin
+      recent_valid[k] = recent_valid[k-1];
+      recent_token[k] = recent_token[k-1];
+      recent_chunk[k] = recent_chunk[k-1];
+      recent_end[k] = recent_end[k-1];
+    end
+    recent_valid[1] = accepted_now;
+    recent_token[1] = upc_tb.in_token;
+    recent_chunk[1] = upc_tb.in_chunk;
+    recent_end[1] = upc_tb.in_end;
+    if (!accepted_now) return;
     accepted++;
+    if (upc_tb.dut.u_tile.fill_tile !== tile_next) begin
+      upc_tb.fail($sformatf("beat %0d enters tile %b, expected tile %0d", accepted, upc_tb.dut.u_tile.fill_tile,
+                            tile_next));
+    end
     if (pending == DEPTH) begin
       upc_tb.fail($sformatf("more than %0d beats accepted and not written", DEPTH));
       return;
@@ -211,76 +291,61 @@ module upc_latency_probe;
     accept_edge[index] = edge_number;
     beat_token[index] = upc_tb.in_token;
     beat_chunk[index] = upc_tb.in_chunk;
-    beat_end[index] = upc_tb.in_end;
     beat_tile[index] = tile_next;
-    for (int cause = 0; cause < WAIT_CAUSES; cause++) beat_wait[index][cause] = 0;
-    if (upc_tb.in_end) tile_next = !tile_next;
+    beat_late[index] = 1'b0;
+    if (upc_tb.in_end) begin
+      tile_unsent[tile_next] = 1'b1;
+      tile_draining[tile_next] = 1'b0;
+      tile_next = !tile_next;
+    end
     pending++;
   endtask
 
-  // Sample just before each edge: writes, issue and holds of the cycle that ends, then a new beat
+  // Sample just before each edge: writes and drain of the cycle that ends, then the offered beat
   always @(posedge upc_tb.clk) begin
     edge_number++;
     if (upc_tb.dut.clk_logic_reset !== 1'b0) begin
       dropped += pending;
       pending = 0;
-      issued = 0;
       tile_next = 1'b0;
+      late_run = 0;
+      for (int k = 1; k <= HISTORY; k++) recent_valid[k] = 1'b0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        tile_unsent[tile] = 1'b0;
+        tile_draining[tile] = 1'b0;
+        tile_released[tile] = TOKENS;
+      end
     end else begin
       take_write();
-      take_issue();
-      take_hold();
+      take_overdue();
+      take_refusal();
+      take_drain();
     end
     take_accept();
   end
 
   // Report once the bench has finished its checks, ahead of its verdict
   always @(upc_tb.run_end) begin
-    string line;
     if (pending != 0) upc_tb.fail($sformatf("%0d accepted beats never written", pending));
     if (accepted != upc_tb.accepted_total) begin
       upc_tb.fail($sformatf("probe saw %0d beats accepted, the bench counted %0d", accepted, upc_tb.accepted_total));
     end
-    $display("latency: %0d beats written, %0d dropped by a reset, %0d to %0d cycles from acceptance to write",
-             written, dropped, latency_min, latency_max);
-    line = "latency: extra wait of beats that waited for no release:";
-    for (int bin = 0; bin < EXTRA_BINS; bin++) begin
-      if (extra_count[bin] != 0) line = {line, $sformatf(" %0d (%0d)", bin, extra_count[bin])};
-    end
-    if (extra_count[EXTRA_BINS] != 0) begin
-      line = {line, $sformatf(" %0d or more (%0d)", EXTRA_BINS, extra_count[EXTRA_BINS])};
-    end
-    $display("%s", line);
-    line = "latency: wait cycles by cause:";
-    for (int cause = 0; cause < WAIT_CAUSES; cause++) begin
-      if (cause != 0) line = {line, ","};
-      line = {line, $sformatf(" %s %0d in %0d beats", cause_name(cause), cause_cycles[cause], cause_beats[cause])};
-    end
-    $display("%s", line);
-    $display("latency: longest without a release wait: %s", worst_text);
-    $display("LATENCY beats=%0d dropped=%0d max=%0d plain=%0d plain_max=%0d released=%0d released_max=%0d",
-             written, dropped, latency_max, plain, plain_max, released, released_max);
-  end
 
-  // Hold one beat in the issue register past its turn, to see the latency check fail
-  initial begin : hold_one_beat
-    int number;
-    int cycles;
-    string run;
-    if (!$value$plusargs("latency_hold_cycles=%d", cycles)) cycles = 12;
-    if (!$value$plusargs("latency_hold_test=%s", run)) run = "";
-    if ($value$plusargs("latency_hold=%d", number)) begin
-      #1;
-      if (run == "" || run == upc_tb.test) begin
-        do @(negedge upc_tb.clk);
-        while (!(issued < pending && beat_number[slot(issued)] == number
-                 && upc_tb.dut.u_issue.issue_valid === 1'b1));
-        $display("latency: beat %0d held %0d cycles in the issue register by force", number, cycles);
-        force upc_tb.dut.u_issue.key_hold = 1'b1;
-        repeat (cycles) @(negedge upc_tb.clk);
-        release upc_tb.dut.u_issue.key_hold;
-      end
+    // The bench counts refusals from the port alone
+    if (window_total != upc_tb.refused_total || window_word != upc_tb.refused_word
+        || window_bank != upc_tb.refused_bank) begin
+      upc_tb.fail($sformatf("refused cycles %0d, word %0d, bank %0d; the bench counted %0d, %0d and %0d",
+                            window_total, window_word, window_bank, upc_tb.refused_total, upc_tb.refused_word,
+                            upc_tb.refused_bank));
     end
+    $display("latency: %0d beats written, %0d dropped by a reset, %0d to %0d cycles from acceptance to write, %0d of them exactly %0d",
+             written, dropped, latency_min, latency_max, exact, LATENCY);
+    $display("refused: %0d cycles, word %0d, bank %0d, token %0d; token refused after its release %0d cycles, at most %0d in a row",
+             refused_cycles, refused_word, refused_bank, refused_token, late_cycles, late_longest);
+    $display("LATENCY beats=%0d dropped=%0d min=%0d max=%0d exact=%0d", written, dropped, latency_min,
+             latency_max, exact);
+    $display("REFUSED cycles=%0d word=%0d bank=%0d token=%0d late=%0d", refused_cycles, refused_word,
+             refused_bank, refused_token, late_cycles);
   end
 
 endmodule

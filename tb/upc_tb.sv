@@ -20,6 +20,13 @@ module upc_tb;
   localparam int EVENT_RESET_APB = 2;
   localparam int EVENT_TOKENS = 3;
   localparam int EVENT_QUIET = 4;
+  localparam int EVENT_OUTPUT_HOLD = 5;
+  localparam int EVENT_CHECK_REFUSED = 6;
+
+  // causes of a refusal, as the bench tells them from the port
+  localparam int CAUSE_WORD = 1;
+  localparam int CAUSE_BANK = 2;
+  localparam int CAUSE_TOKEN = 3;
 
   // checks of the register run
   localparam int CHECK_REGISTERS = 1;
@@ -37,7 +44,7 @@ module upc_tb;
   localparam logic [11:0] ADDRESS_BEATS_OUT = 12'h014;
   localparam logic [11:0] ADDRESS_TILES_IN = 12'h018;
   localparam logic [11:0] ADDRESS_TILES_OUT = 12'h01C;
-  localparam logic [11:0] ADDRESS_HOLD_CYCLES = 12'h020;
+  localparam logic [11:0] ADDRESS_REFUSED_CYCLES = 12'h020;
   localparam logic [11:0] ADDRESS_FORWARDS = 12'h024;
   localparam int STATUS_READY = 0;
   localparam int STATUS_CLEARING = 1;
@@ -52,6 +59,9 @@ module upc_tb;
 
   localparam int BEAT_CYCLES = 16 / upc_pkg::LANES;
   localparam int SAME_BANK_DISTANCE = upc_pkg::LANES == 16 ? 6 : 7;
+  // Words the drain may have read and not yet sent: six buffer entries and the output register,
+  // because a read credit returns when the buffer hands its word on, not when the word is taken
+  localparam int OUTPUT_BUFFER = 7;
   localparam int CLEAR_CYCLES = 256;
   localparam int APB_WAIT_LIMIT = 200;
 
@@ -148,7 +158,7 @@ module upc_tb;
 
   // register state the bench expects
   int token_register = 128;
-  int hold_seen = 0;
+  int refused_seen = 0;
   int forwards_seen = 0;
   bit apb_busy = 1'b0;
   bit apb_abort = 1'b0;
@@ -159,6 +169,29 @@ module upc_tb;
   bit beats_in_read_error = 1'b0;
   bit beats_in_read_valid = 1'b0;
   bit filler_counting = 1'b0;
+
+  // Refused cycles, counted from the port in the cycles where readiness is known to be high: from an
+  // acceptance on, until rst_n or ENABLE low
+  bit refusal_window = 1'b0;
+  int refused_total = 0;
+  int refused_word = 0;
+  int refused_bank = 0;
+  int refused_other = 0;
+  int refused_since_reset = 0;
+  int offer_refused [CAUSE_TOKEN:CAUSE_WORD];
+  int last_refused [CAUSE_TOKEN:CAUSE_WORD];
+  int longest_refusal = 0;
+
+  // beats accepted at the last edges, as seen at the port; index k for k edges ago
+  localparam int RECENT = SAME_BANK_DISTANCE;
+  bit         recent_valid [1:RECENT];
+  logic [6:0] recent_token [1:RECENT];
+  logic [2:0] recent_chunk [1:RECENT];
+  bit         recent_end [1:RECENT];
+  int         fills_ended = 0;
+  int         segment_words = 0;
+  int         segment_tokens = 0;
+  int         segment_tokens_of = -1;
 
   // end of the run's checks, for monitors bound into the bench
   event run_end;
@@ -426,9 +459,11 @@ module upc_tb;
     if (entry[275:272] == EXPECT_WORD) expected_index++;
     skip_syncs();
     taken++;
+    segment_words++;
     if (out_end) begin
       ends_taken++;
       segment_ends_taken++;
+      segment_words = 0;
     end
     last_progress_cycle = cycle;
   endtask
@@ -458,6 +493,8 @@ module upc_tb;
   end
 
   // Row input driver
+  // Valid and the header are set at the falling edge and never look at in_ready, and an idle header is
+  // unknown. The transfer is sampled just before the rising edge.
   task automatic offer(input logic [STIMULUS_BITS-1:0] entry);
     in_valid = 1'b1;
     in_end = entry[284];
@@ -465,6 +502,15 @@ module upc_tb;
     in_chunk = entry[266:264];
     in_token = entry[262:256];
     in_data = entry[255:0];
+  endtask
+
+  task automatic idle();
+    in_valid = 1'b0;
+    in_end = 1'bx;
+    in_gate = 'x;
+    in_chunk = 'x;
+    in_token = 'x;
+    in_data = 'x;
   endtask
 
   task automatic count_accept(input bit is_end);
@@ -476,19 +522,45 @@ module upc_tb;
     last_progress_cycle = cycle;
   endtask
 
+  // Check that in_ready does not follow the data, gate or end of the offered beat
+  task automatic check_ready_inputs();
+    logic ready_before;
+    logic [255:0] data;
+    logic [15:0] gate;
+    logic last;
+    #0.1;
+    ready_before = in_ready;
+    data = in_data;
+    gate = in_gate;
+    last = in_end;
+    in_data = ~data;
+    in_gate = ~gate;
+    in_end = ~last;
+    #0.05;
+    if (in_ready !== ready_before) begin
+      fail($sformatf("in_ready follows the data, gate or end of the offered beat (token %0d chunk %0d)",
+                     in_token, in_chunk));
+    end
+    in_data = data;
+    in_gate = gate;
+    in_end = last;
+  endtask
+
   task automatic drive_stream();
     int index = 0;
     int event_number = 0;
+    bit taken_now;
     logic [STIMULUS_BITS-1:0] entry;
+    idle();
     @(negedge clk);
     forever begin
       entry = stimulus[index];
       if (entry[299:296] == KIND_END) begin
-        in_valid = 1'b0;
+        idle();
         return;
       end
       if (entry[299:296] == KIND_EVENT) begin
-        in_valid = 1'b0;
+        idle();
         handle_event(entry, event_number);
         event_number++;
         index++;
@@ -497,19 +569,159 @@ module upc_tb;
 
       // Idle cycles before the beat
       for (int gap = 0; gap < entry[295:288]; gap++) begin
-        in_valid = 1'b0;
+        idle();
         @(negedge clk);
       end
 
       // Offer until taken
       offer(entry);
-      while (in_ready !== 1'b1) begin
-        if (in_ready !== 1'b0 && !main_in_reset) fail("in_ready is unknown");
+      do begin
+        check_ready_inputs();
+        @(posedge clk);
+        if (in_ready !== 1'b0 && in_ready !== 1'b1 && !main_in_reset) fail("in_ready is unknown");
+        taken_now = in_ready === 1'b1;
+        if (taken_now) count_accept(entry[284]);
         @(negedge clk);
-      end
-      count_accept(entry[284]);
+      end while (!taken_now);
       index++;
-      @(negedge clk);
+    end
+  endtask
+
+  // Words of the segment being sent: those taken so far and those still expected up to its end
+  function automatic int tokens_of_segment();
+    int words = segment_words;
+    for (int index = expected_index; index < EXPECTED_DEPTH; index++) begin
+      if (expected[index][275:272] == EXPECT_WORD) begin
+        words++;
+        if (expected[index][271:268] != 0) break;
+      end else if (expected[index][275:272] != EXPECT_SYNC) begin
+        break;
+      end
+    end
+    return words / 8;
+  endfunction
+
+  // A beat may enter a tile only once that tile's previous fill has released its token. The drain
+  // reads a token's eight words before it zeroes them, so a token is released no earlier than when
+  // all but OUTPUT_BUFFER of the words up to it have been taken.
+  task automatic check_release(input int token, input int words_now);
+    int previous = fills_ended - 2;
+    int needed;
+    if (previous < 0 || ends_taken > previous) return;
+    if (ends_taken < previous) begin
+      fail($sformatf("beat for token %0d accepted into a tile whose previous fill waits behind another drain",
+                     token));
+      return;
+    end
+    if (segment_tokens_of != ends_taken) begin
+      segment_tokens = tokens_of_segment();
+      segment_tokens_of = ends_taken;
+    end
+    needed = 8 * (token + 1 < segment_tokens ? token + 1 : segment_tokens) - OUTPUT_BUFFER;
+    if (words_now < needed) begin
+      fail($sformatf("beat for token %0d accepted after %0d words of its tile's unsent fill were taken, %0d needed",
+                     token, words_now, needed));
+    end
+  endtask
+
+  // Row monitor, sampled just before each rising edge
+  always @(posedge clk) begin : row_monitor
+    bit offered;
+    bit ready;
+    bit word;
+    bit bank;
+    bit paced;
+    int words_now;
+    offered = in_valid === 1'b1;
+    ready = in_ready === 1'b1;
+    if (rst_n !== 1'b1 || main_in_reset) begin
+      for (int k = 1; k <= RECENT; k++) recent_valid[k] = 1'b0;
+      fills_ended = 0;
+      segment_tokens_of = -1;
+      refusal_window = 1'b0;
+    end else begin
+
+      // Refusal of the word one edge ahead (same tile, so not after an in_end) and of the bank W - 2 ahead
+      word = recent_valid[1] && !recent_end[1] && recent_token[1] === in_token && recent_chunk[1] === in_chunk;
+      bank = recent_valid[RECENT] && recent_chunk[RECENT] === in_chunk;
+      paced = BEAT_CYCLES > 1 && recent_valid[1];
+      if (offered && ready) begin
+        if (word) fail($sformatf("token %0d chunk %0d accepted one edge after a beat of the same word", in_token, in_chunk));
+        if (bank) fail($sformatf("chunk %0d accepted %0d edges after a beat of the same bank", in_chunk, RECENT));
+        if (paced) fail("beat accepted in the cycle after an acceptance at 8 lanes");
+        words_now = segment_words - (out_valid === 1'b1 && out_ready === 1'b1 ? 1 : 0);
+        check_release(int'(in_token), words_now);
+      end
+
+      // Count the refused cycles of the offered beat
+      if (offered && !ready && refusal_window && !paced) begin
+        refused_total++;
+        refused_since_reset++;
+        if (word) begin
+          refused_word++;
+          offer_refused[CAUSE_WORD]++;
+        end
+        if (bank) begin
+          refused_bank++;
+          offer_refused[CAUSE_BANK]++;
+        end
+        if (!word && !bank) begin
+          refused_other++;
+          offer_refused[CAUSE_TOKEN]++;
+        end
+      end
+      if (offered && ready) begin
+        if (offer_refused[CAUSE_WORD] + offer_refused[CAUSE_BANK] + offer_refused[CAUSE_TOKEN] > longest_refusal) begin
+          longest_refusal = offer_refused[CAUSE_WORD] + offer_refused[CAUSE_BANK] + offer_refused[CAUSE_TOKEN];
+        end
+        last_refused = offer_refused;
+        for (int cause = CAUSE_WORD; cause <= CAUSE_TOKEN; cause++) offer_refused[cause] = 0;
+        refusal_window = 1'b1;
+      end
+
+      for (int k = RECENT; k > 1; k--) begin
+        recent_valid[k] = recent_valid[k-1];
+        recent_token[k] = recent_token[k-1];
+        recent_chunk[k] = recent_chunk[k-1];
+        recent_end[k] = recent_end[k-1];
+      end
+      recent_valid[1] = offered && ready;
+      recent_token[1] = in_token;
+      recent_chunk[1] = in_chunk;
+      recent_end[1] = in_end === 1'b1;
+      if (offered && ready && in_end === 1'b1) fills_ended++;
+    end
+  end
+
+  initial begin
+    for (int cause = CAUSE_WORD; cause <= CAUSE_TOKEN; cause++) begin
+      offer_refused[cause] = 0;
+      last_refused[cause] = 0;
+    end
+  end
+
+  // in_ready stays known whatever the idle header holds
+  always @(negedge clk) begin
+    if (checking && !main_in_reset && $isunknown(in_ready)) begin
+      fail($sformatf("in_ready is %b with in_valid %b", in_ready, in_valid));
+    end
+  end
+
+  // Hold the output for a number of cycles, then go back to the run's pattern
+  task automatic hold_output(input int cycles);
+    int mode = out_mode;
+    out_mode = OUT_HOLD;
+    $display("%s: output held for %0d cycles from cycle %0d", test, cycles, cycle);
+    repeat (cycles) @(negedge clk);
+    out_mode = mode;
+  endtask
+
+  task automatic check_refused(input int cause, input int cycles);
+    string name = cause == CAUSE_WORD ? "word" : cause == CAUSE_BANK ? "bank" : "token";
+    $display("%s: last beat refused %0d cycles for its %s at cycle %0d", test, last_refused[cause], name, cycle);
+    if (last_refused[cause] < cycles) begin
+      fail($sformatf("last beat refused %0d cycles for its %s, at least %0d expected", last_refused[cause], name,
+                     cycles));
     end
   endtask
 
@@ -546,6 +758,8 @@ module upc_tb;
         wait_quiet(number);
         register_check(entry[263:256], entry[283:268]);
       end
+      EVENT_OUTPUT_HOLD: fork hold_output(entry[283:268]); join_none
+      EVENT_CHECK_REFUSED: check_refused(entry[263:256], entry[283:268]);
       default: fail($sformatf("unknown event %0d in the stimulus", code));
     endcase
     @(negedge clk);
@@ -602,6 +816,8 @@ module upc_tb;
     ends_accepted = 0;
     ends_taken = 0;
     segment_ends_taken = 0;
+    segment_words = 0;
+    refused_since_reset = 0;
     out_offered = 1'b0;
 
     // Release, then access both sides in the first cycle after
@@ -758,11 +974,13 @@ module upc_tb;
   // Checks of the register run
   task automatic register_check(input int check, input int argument);
     logic [11:0] unmapped [7] = '{12'h00C, 12'h028, 12'h02C, 12'h040, 12'h100, 12'h80C, 12'hFFC};
-    int refused [6] = '{0, 129, 255, 256, 'h140, 'h180};
+    int invalid_counts [6] = '{0, 129, 255, 256, 'h140, 'h180};
     int value;
-    int hold;
+    int refused;
     int forwards;
     int distance;
+    int want_refused;
+    int want_forwards;
     logic [31:0] status;
     case (check)
       CHECK_REGISTERS: begin
@@ -794,8 +1012,8 @@ module upc_tb;
         apb_read_expect(ADDRESS_STATUS, 32'h1, 1'b0);
 
         // Token counts outside 1 to 128 are refused
-        foreach (refused[i]) begin
-          apb_write_expect(ADDRESS_TOKEN_COUNT, refused[i], 1'b1);
+        foreach (invalid_counts[i]) begin
+          apb_write_expect(ADDRESS_TOKEN_COUNT, invalid_counts[i], 1'b1);
           apb_read_expect(ADDRESS_TOKEN_COUNT, 32'h80, 1'b0);
           apb_read_expect(ADDRESS_STATUS, 32'h1, 1'b0);
         end
@@ -808,39 +1026,34 @@ module upc_tb;
         apb_write_expect(ADDRESS_CONTROL, 32'hFFFF_FFFF, 1'b0);
         apb_read_expect(ADDRESS_CONTROL, 32'h1, 1'b0);
         wait_status(STATUS_CONFIG_PENDING, 1'b0, 50, "CONTROL write");
-        hold_seen = 0;
+        refused_seen = 0;
         forwards_seen = 0;
       end
 
       CHECK_PAIR_SAME_WORD, CHECK_PAIR_SAME_BANK: begin
-        read_counter(ADDRESS_HOLD_CYCLES, hold);
+        read_counter(ADDRESS_REFUSED_CYCLES, refused);
         read_counter(ADDRESS_FORWARDS, forwards);
         distance = 1 + argument;
         if (distance < BEAT_CYCLES) distance = BEAT_CYCLES;
-        hold -= hold_seen;
+        refused -= refused_seen;
         forwards -= forwards_seen;
-        $display("%s: pair on one %s %0d cycles apart: %0d hold cycles, %0d forwards", test,
-                 check == CHECK_PAIR_SAME_WORD ? "word" : "bank", distance, hold, forwards);
-        if (check == CHECK_PAIR_SAME_WORD && distance < SAME_BANK_DISTANCE) begin
-          if (hold > 1 || forwards > 1 || hold + forwards == 0) begin
-            fail($sformatf("same word %0d cycles apart: %0d hold cycles, %0d forwards", distance,
-                           hold, forwards));
-          end
-        end else if (distance == SAME_BANK_DISTANCE) begin
-          if (hold != 1 || forwards != 0) begin
-            fail($sformatf("same bank %0d cycles apart: %0d hold cycles, %0d forwards, expected 1 and 0",
-                           distance, hold, forwards));
-          end
-        end else if (hold != 0 || forwards != 0) begin
-          fail($sformatf("pair %0d cycles apart on %s: %0d hold cycles, %0d forwards, expected none",
-                         distance, check == CHECK_PAIR_SAME_WORD ? "one word" : "one bank", hold,
-                         forwards));
+        $display("%s: pair on one %s %0d cycles apart: %0d refused cycles, %0d forwards", test,
+                 check == CHECK_PAIR_SAME_WORD ? "word" : "bank", distance, refused, forwards);
+
+        // Refused one edge apart for the word, then forwarded; refused W - 2 apart for the bank
+        want_refused = distance == SAME_BANK_DISTANCE || (check == CHECK_PAIR_SAME_WORD && distance == 1);
+        want_forwards = check == CHECK_PAIR_SAME_WORD && distance < SAME_BANK_DISTANCE;
+        if (refused != want_refused || forwards != want_forwards) begin
+          fail($sformatf("pair on one %s %0d cycles apart: %0d refused cycles, %0d forwards, expected %0d and %0d",
+                         check == CHECK_PAIR_SAME_WORD ? "word" : "bank", distance, refused, forwards,
+                         want_refused, want_forwards));
         end
-        hold_seen += hold;
+        refused_seen += refused;
         forwards_seen += forwards;
       end
 
       CHECK_ENABLE: begin
+        refusal_window = 1'b0;
         apb_write_expect(ADDRESS_CONTROL, 32'h0, 1'b0);
         wait_status(STATUS_CONFIG_PENDING, 1'b0, 50, "ENABLE low");
         repeat (8) @(negedge clk);
@@ -926,8 +1139,12 @@ module upc_tb;
     if (test != "hazards" && test != "special" && test != "apb" && test != "model_cases" && value != 0) begin
       fail($sformatf("FORWARDS %0d with no close repeats", value));
     end
-    read_counter(ADDRESS_HOLD_CYCLES, value);
-    if (test == "workload" && value != 0) fail($sformatf("HOLD_CYCLES %0d with well-formed rows", value));
+    read_counter(ADDRESS_REFUSED_CYCLES, value);
+    $display("%s: REFUSED_CYCLES %0d, the bench counted %0d since rst_n", test, value, refused_since_reset);
+    if (value != refused_since_reset) fail($sformatf("REFUSED_CYCLES %0d, bench counted %0d", value, refused_since_reset));
+    if ((test == "workload" || test == "one_expert") && value != 0) begin
+      fail($sformatf("REFUSED_CYCLES %0d with well-formed rows and out_ready high", value));
+    end
   endtask
 
   // Watchdog
@@ -998,6 +1215,9 @@ module upc_tb;
     repeat (200) @(negedge clk);
     wait_status(STATUS_DRAIN_BUSY, 1'b0, 400, "last drain");
     check_counters();
+
+    $display("%s: refused %0d cycles, word %0d, bank %0d, token %0d; one beat refused at most %0d cycles", test,
+             refused_total, refused_word, refused_bank, refused_other, longest_refusal);
 
     // Give bound monitors a cycle to report before the verdict
     -> run_end;
