@@ -42,6 +42,11 @@ set_reset_inputs {rst_n presetn}
 # one chain of 512.
 set_keep_hierarchy upc_bank
 
+# Readiness pin
+# Build the logic from the row inputs to in_ready apart, for the shortest
+# path, since it has about 110 ps between the two port budgets.
+set_keep_hierarchy upc_in_ready
+
 # Design
 read_rtl -top upc {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/upc_func.sdc
