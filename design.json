@@ -16,6 +16,7 @@
     "rtl/upc_apb_bus.sv",
     "rtl/upc_apb_main.sv",
     "rtl/upc_apb.sv",
+    "rtl/upc_in_ready.sv",
     "rtl/upc_in.sv",
     "rtl/upc_issue.sv",
     "rtl/upc_fwd.sv",

@@ -63,7 +63,6 @@ module upc_in
   logic                  refuse_token;
   logic                  refuse;
   logic                  accept;
-  logic                  port_clear;
 
   logic                  history_valid [2:BANK_LOOKBACK];
   logic [CHUNK_BITS-1:0] history_chunk [2:BANK_LOOKBACK];
@@ -85,10 +84,19 @@ module upc_in
 
   // Drive the pin from its own copy, so that the engine's load stays off the port path. Gating
   // with in_valid keeps in_ready known while an idle header is unknown.
-  assign port_clear = !(port_word_armed && (in_token == port_word_token) && (in_chunk == port_word_chunk))
-                   && !(port_bank_armed && (in_chunk == port_bank_chunk))
-                   && ({1'b0, in_token} < port_token_limit);
-  assign in_ready = port_ready && (!in_valid || port_clear);
+  upc_in_ready u_ready (
+    .in_valid    (in_valid),
+    .in_token    (in_token),
+    .in_chunk    (in_chunk),
+    .ready       (port_ready),
+    .word_armed  (port_word_armed),
+    .word_token  (port_word_token),
+    .word_chunk  (port_word_chunk),
+    .bank_armed  (port_bank_armed),
+    .bank_chunk  (port_bank_chunk),
+    .token_limit (port_token_limit),
+    .in_ready    (in_ready)
+  );
 
   // readiness, reset one cycle ahead of the logic; at 8 lanes a beat takes two cycles
   always_ff @(posedge clk) begin
