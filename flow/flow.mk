@@ -155,6 +155,53 @@ layout-image: $(IMAGE_DEF)
 	  openroad -exit -no_splash flow/image.tcl > $(UPC_BUILD)/image.log 2>&1
 	@echo "layout-image: $(IMAGE_FILE)"
 
+# Routing rule check of the routed and final databases
+# The layout as it stands is checked, without rebuilding a stage, so that a
+# released layout can be checked from another folder (DRC_OUT). The flow's own
+# check reads each database with the router's layers, and the step fails on
+# any marker that the router's reports of the same stage lack. drc-check-def
+# adds OpenROAD's check of the written DEFs, about 9 minutes and 20 GB each
+# on 4 threads. That check reads the overlapping wires, vias and patches of a
+# net one by one, so its markers are judged again on merged metal, and only
+# those that merged metal does not clear fail.
+DRC_OUT ?= $(UPC_BUILD)
+DRC_THREADS ?= 4
+drc_router_reports = $(if $(filter route,$(1)),route_drc.rpt route_drc_final.rpt,$(FINAL_FROM)_drc.rpt $(FINAL_FROM)_drc_final.rpt)
+
+define drc_check_stage
+	@mkdir -p $(DRC_OUT)
+	DRC_DB=$(UPC_BUILD)/$(1).odb DRC_REPORT=$(DRC_OUT)/$(1)_drc_check.rpt \
+	  $(call run_layout,flow/drc_check.tcl,$(DRC_OUT),$(DRC_OUT)/$(1)_drc_check.log)
+	@grep -h "^drc_check:\|DRT-9906\|DRT-9903" $(DRC_OUT)/$(1)_drc_check.log
+	python3 scripts/drc_markers.py $(DRC_OUT)/$(1)_drc_check.rpt --def $(UPC_BUILD)/$(1).def --lef $(CHECK_LEF) \
+	  --router $(addprefix $(UPC_BUILD)/,$(call drc_router_reports,$(1))) > $(DRC_OUT)/$(1)_drc_markers.txt; \
+	  status=$$?; grep -h "^drc_markers: \(PASS\|FAIL\)" $(DRC_OUT)/$(1)_drc_markers.txt || tail -3 $(DRC_OUT)/$(1)_drc_markers.txt; \
+	  exit $$status
+endef
+
+define drc_check_def_stage
+	@mkdir -p $(DRC_OUT)
+	CHECK_DEF=$(UPC_BUILD)/$(1).def CHECK_REPORT=$(DRC_OUT)/$(1)_drc_def.rpt \
+	  openroad -exit -no_splash -threads $(DRC_THREADS) flow/drc_check_def.tcl > $(DRC_OUT)/$(1)_drc_def.log 2>&1 \
+	  || { tail -5 $(DRC_OUT)/$(1)_drc_def.log; exit 1; }
+	@grep -h "^drc_check_def:" $(DRC_OUT)/$(1)_drc_def.log
+	python3 scripts/drc_markers.py $(DRC_OUT)/$(1)_drc_def.rpt --def $(UPC_BUILD)/$(1).def --lef $(CHECK_LEF) \
+	  --router $(addprefix $(UPC_BUILD)/,$(call drc_router_reports,$(1))) --judge --list $(DRC_OUT)/$(1)_drc_def.list \
+	  > $(DRC_OUT)/$(1)_drc_def_markers.txt; \
+	  status=$$?; grep -h "^drc_markers: \(PASS\|FAIL\)" $(DRC_OUT)/$(1)_drc_def_markers.txt || tail -3 $(DRC_OUT)/$(1)_drc_def_markers.txt; \
+	  exit $$status
+endef
+
+.PHONY: drc-check drc-check-def
+drc-check: THREADS = $(DRC_THREADS)
+drc-check:
+	$(call drc_check_stage,route)
+	$(call drc_check_stage,final)
+
+drc-check-def:
+	$(call drc_check_def_stage,route)
+	$(call drc_check_def_stage,final)
+
 # Flow check for continuous integration
 # The flow runs through detailed routing and the ECO, and the last routed
 # database (the one that the final views come from) must have
