@@ -84,6 +84,8 @@ judge drc $violations "violations in $results/ci_drc.rpt"
 # Slack on extracted wires
 # A negative slack passes only while signoff/pending lists the slack check.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source flow/row_budgets.tcl
+restate_row_budgets
 set pending ""
 if {[file exists signoff/pending]} {
   set file [open signoff/pending]

@@ -230,6 +230,8 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/upc_func.sdc
 estimate_parasitics -placement
+source flow/row_budgets.tcl
+restate_row_budgets
 puts "clock: before repair"
 report_clock_skew
 report_worst_slack -max

@@ -5,12 +5,14 @@ source flow/setup.tcl
 read_db $results/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/upc_func.sdc
+source flow/row_budgets.tcl
 source $platform/setRC.tcl
 set rules $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 
 # Timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $rules
+restate_row_budgets
 puts "eco: timing before the ECO"
 puts [format "worst slack max %.2f at SS" [worst_slack -max -corner ss]]
 puts [format "worst slack min %.2f at FF" [worst_slack -min -corner ff]]
@@ -47,7 +49,7 @@ proc recover_vt {block limit_percent margin} {
     set master [[$inst getMaster] getName]
     if {![regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavor] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
     incr cell_count
-    if {$flavor eq "SL"} {
+    if {$flavor eq "SL" && ![$inst isDoNotTouch]} {
       lappend slvt_cells $inst
     }
   }
@@ -211,11 +213,11 @@ proc move_port_registers {block} {
   set reach [expr {round(100.0 * $dbu)}]
   set edge [expr {round(1.0 * $dbu)}]
   set port_pins [concat [get_fanout -from [get_ports in_* -filter "direction==input"] -endpoints_only] \
-    [get_fanin -to [get_ports out_* -filter "direction==output"] -startpoints_only]]
+    [get_fanin -to [get_ports {out_* in_ready} -filter "direction==output"] -startpoints_only]]
   set registers {}
   foreach cell [lsort -unique [get_cells -quiet -of_objects $port_pins]] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    if {$inst ne "NULL" && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       lappend registers $inst
     }
   }
@@ -388,6 +390,7 @@ if {[llength $cuts]} {
 }
 file delete $results/eco_round1.def
 extract_parasitics -for_timing -ext_model_file $rules
+restate_row_budgets
 for {set index 0} {$index < $cut_count} {incr index} {
   puts "eco: slack through wire_cut$index after the cuts [driver_slack wire_cut${index}_output] ps"
 }
@@ -405,6 +408,7 @@ check_placement -verbose
 
 # Threshold voltage of the new cells
 extract_parasitics -for_timing -ext_model_file $rules
+restate_row_budgets
 recover_vt $block $vt_limit_percent $vt_setup_margin
 drt::check_drc -output_file $results/eco_drc_final.rpt
 
@@ -414,6 +418,7 @@ write_def $results/eco.def
 
 # Timing after the ECO
 extract_parasitics -for_timing -ext_model_file $rules
+restate_row_budgets
 puts "eco: timing after the ECO"
 puts [format "worst slack max %.2f at SS" [worst_slack -max -corner ss]]
 report_tns -max

@@ -28,6 +28,8 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $results/final.spef
 read_spef $results/final.spef
+source flow/row_budgets.tcl
+restate_row_budgets
 
 # Reports at SS and FF
 # Setup is judged at SS and hold at FF, but both are written for each.

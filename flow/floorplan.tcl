@@ -108,8 +108,19 @@ set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
 set center_ux [expr {$center_x + $center_width}]
 set south_top [expr {$row_y - $keepout}]
 set north_bottom [expr {$row_y + $sram_height + $keepout}]
+set refusal_pins [concat in_valid in_ready [lsearch -all -inline -glob $port_names in_token*] \
+  [lsearch -all -inline -glob $port_names in_chunk*]]
 set_io_pin_constraint -region top:$center_x-$center_ux \
-  -pin_names [lsearch -all -inline -glob $port_names in_*]
+  -pin_names [lmap name [lsearch -all -inline -glob $port_names in_*] {
+    if {$name in $refusal_pins} continue
+    set name
+  }]
+
+# Keep in_ready beside the pins that it depends on in the same cycle, in the
+# middle of the column, so that the refusal logic can stand under them. The
+# path from these inputs to in_ready has about 110 ps at SS.
+set refusal_x [expr {($center_x + $center_ux) / 2}]
+set_io_pin_constraint -region top:[expr {$refusal_x - 3}]-[expr {$refusal_x + 3}] -pin_names $refusal_pins
 set_io_pin_constraint -region bottom:$center_x-$center_ux \
   -pin_names [lsearch -all -inline -glob $port_names out_*]
 set_io_pin_constraint -region left:0-$south_top \

@@ -15,14 +15,14 @@ floorplan_version = $(LAYOUT_VERSION)
 place_inputs = $(UPC_BUILD)/floorplan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
   flow/clock_port.tcl flow/channel_usage.tcl $(FLOW_SDC)
 place_version = $(LAYOUT_VERSION)
-cts_inputs = $(UPC_BUILD)/place.odb flow/setup.tcl flow/clock.tcl flow/clock_port.tcl $(LAYOUT_HOOKS) $(FLOW_SDC)
+cts_inputs = $(UPC_BUILD)/place.odb flow/setup.tcl flow/clock.tcl flow/row_budgets.tcl flow/clock_port.tcl $(LAYOUT_HOOKS) $(FLOW_SDC)
 cts_version = $(LAYOUT_VERSION)
-route_inputs = $(UPC_BUILD)/cts.odb flow/setup.tcl flow/route.tcl flow/channel_usage.tcl $(LAYOUT_HOOKS) $(FLOW_SDC)
+route_inputs = $(UPC_BUILD)/cts.odb flow/setup.tcl flow/route.tcl flow/row_budgets.tcl flow/channel_usage.tcl $(LAYOUT_HOOKS) $(FLOW_SDC)
 route_version = $(LAYOUT_VERSION)
-eco_inputs = $(UPC_BUILD)/route.odb flow/setup.tcl flow/eco.tcl flow/long_net_cuts.py scripts/check_wire_length.py \
+eco_inputs = $(UPC_BUILD)/route.odb flow/setup.tcl flow/eco.tcl flow/row_budgets.tcl flow/long_net_cuts.py scripts/check_wire_length.py \
   scripts/layout_files.py $(LAYOUT_HOOKS) $(FLOW_SDC)
 eco_version = $(LAYOUT_VERSION)
-final_inputs = $(UPC_BUILD)/$(FINAL_FROM).odb flow/setup.tcl flow/finish.tcl $(FLOW_SDC)
+final_inputs = $(UPC_BUILD)/$(FINAL_FROM).odb flow/setup.tcl flow/finish.tcl flow/row_budgets.tcl $(FLOW_SDC)
 final_version = $(LAYOUT_VERSION) from $(FINAL_FROM)
 gds_inputs = $(UPC_BUILD)/final.def flow/stream_gds.py $(GDS_TECH) $(GDS_LEF) $(GDS_CELLS)
 gds_version = $(shell $(GDS_PYTHON) -c 'import klayout.db; print("klayout", klayout.db.__version__)' 2>/dev/null)

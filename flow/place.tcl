@@ -30,6 +30,25 @@ unset_case_analysis [get_ports scan_en]
 # block shows a driver, and the load that an output drives, do not depend on
 # the logic behind the pin.
 buffer_ports -inputs -outputs
+
+# Split the refusal's inputs
+# Each port buffer of in_valid, in_token and in_chunk drives the logic to
+# in_ready alone, and a second buffer takes its other loads (the input
+# register, the refusal state and the engine's accept), so that repair and
+# hold padding for those loads stay off the path to in_ready.
+set ready_cone [lmap cell [get_fanin -to [get_ports in_ready] -only_cells] {get_full_name $cell}]
+foreach port [get_ports {in_valid in_token* in_chunk*}] {
+  set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"]]
+  set net [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction==output"]]
+  set other_loads [lmap pin [get_pins -of_objects $net -filter "direction==input"] {
+    if {[get_full_name [get_cells -of_objects $pin]] in $ready_cone} continue
+    set pin
+  }]
+  set name [regsub -all {[^A-Za-z0-9]} [get_full_name $port] _]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $other_loads \
+    -buffer_name ${name}_branch -net_name ${name}_branch
+}
+
 repair_design -max_wire_length $max_wire_um
 repair_timing -setup -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
@@ -44,6 +63,45 @@ repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 
+# Keep the readiness path
+# The path from the row inputs to in_ready meets its budgets here by a few
+# ps. In a trial, the tree stage's repair rebuilt its cone into slower cells
+# and left it 80 ps short, so its combinational cells, the port buffers on
+# it included, keep their size and place from here on.
+set ready_cells {}
+foreach cell [get_fanin -to [get_ports in_ready] -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+  lappend ready_cells [get_full_name $cell]
+}
+set_dont_touch [get_cells $ready_cells]
+puts "place: [llength $ready_cells] cells of the in_ready path kept"
+
+# Keep hold buffers off the same path. The nets from the refusal's input pins
+# to their port buffers and on to the logic and the branch buffers, and every
+# net that only the path's cells and in_ready load, stay as they are, so that
+# hold repair for the registers behind those pins pads their own branches.
+set ready_nets [get_nets -of_objects [get_ports {in_valid in_token* in_chunk* in_ready}]]
+foreach port [get_ports {in_valid in_token* in_chunk*}] {
+  set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"]]
+  lappend ready_nets [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction==output"]]
+}
+foreach name $ready_cells {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set outside [lmap load $loads {
+      if {[get_full_name [get_cells -of_objects $load]] in $ready_cells} continue
+      set load
+    }]
+    if {![llength $outside]} {
+      lappend ready_nets $net
+    }
+  }
+}
+set_dont_touch $ready_nets
+puts "place: [llength $ready_nets] nets of the in_ready path kept"
+
 # Timing at SS
 estimate_parasitics -placement
 report_design_area
@@ -51,6 +109,12 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 10 -format end > $results/place_paths.txt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $results/place_paths.txt
+
+# Row input to in_ready
+# The refusal path runs from the row input pins to in_ready within the two
+# port budgets, so it is judged here, before the clock tree.
+report_checks -to [get_ports in_ready] -path_delay max -fields {slew cap fanout input_pins} -digits 1 \
+  > $results/place_in_ready.txt
 
 # Critical endpoints by unit
 # Group the setup endpoints within a tenth of the clk period of failing by the

@@ -23,6 +23,8 @@ if {[file exists $congestion_report]} {
 # Timing on the global routes
 estimate_parasitics -global_routing
 puts "route: timing on global routes"
+source flow/row_budgets.tcl
+restate_row_budgets
 report_worst_slack -max
 report_worst_slack -min
 
@@ -103,6 +105,7 @@ write_def $results/route.def
 
 # Timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $rules
+restate_row_budgets
 puts "route: timing on extracted wires"
 report_worst_slack -max
 report_tns
