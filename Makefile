@@ -58,13 +58,17 @@ function-checks:
 	  $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 
 # Steps
-CI_STEPS = ci-function ci-synth ci-equiv-synth ci-floorplan ci-place ci-early ci-check-floorplan \
+CI_STEPS = ci-function ci-latency ci-synth ci-equiv-synth ci-floorplan ci-place ci-early ci-check-floorplan \
   ci-cts ci-route ci-eco ci-flow-check ci-netlist ci-equiv-layout
 .PHONY: $(CI_STEPS)
-ci-steps: ci-function ci-early ci-check-floorplan ci-flow-check ci-equiv-layout
+ci-steps: ci-function ci-latency ci-early ci-check-floorplan ci-flow-check ci-equiv-layout
 
 ci-function:
 	$(call ci_step,function,function-checks)
+
+# Every accepted beat against the specification's 10 cycles, at 16 lanes
+ci-latency:
+	$(call ci_step,latency,check-latency)
 
 ci-synth:
 	$(call ci_step,synth,synth)
