@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the
 failing case, its severity, the change made to the plan, and the test or run that covers it. A second
-review of the plan added the rows R2-1 to R2-4. The last column names the bench run (``+test=NAME``), the
+review of the plan added the rows R2-1 to R2-4, and a review of the refusal at the row input for release
+1.1 reopened DR-10 and added DR-11 to DR-14. The last column names the bench run (``+test=NAME``), the
 protocol model (``make model``) or the layout run that covers the row, and says where a cover is still open.
 
 .. list-table::
@@ -79,22 +80,54 @@ protocol model (``make model``) or the layout run that covers the row, and says 
        run's sign-off: +8.5 ps in both modes, on a scan chain hop in bank 1, not on an SRAM input (run record "Release 1.0").
    * - DR-10
      - A run of beats to one bank holds the seventh beat six times, so "exactly eight cycles" from
-       acceptance is false.
+       acceptance is false. Reopened after release 1.0: counting from issue let held beats take up to 17
+       cycles from acceptance, and a beat waiting for its token's release up to 429.
+     - serious
+     - Every wait falls before acceptance. ``in_ready`` drops while the offered beat matches the beat one
+       edge ahead (same word), W-2 edges ahead (same bank) or is not below its tile's acceptance limit,
+       and every accepted beat is written W + 1 cycles after acceptance.
+     - The latency probe asserts exactly W + 1 cycles for every beat in every bench run, at 16 and 8
+       lanes. ``make check-latency`` judges all 30,379 beats against 10 cycles and passes (9 cycles at 16
+       lanes, 10 at 8), and fails on a copy of the RTL with a one-cycle hold after acceptance.
+   * - DR-11
+     - With tile 1 draining and ``out_ready`` low, the beat offered right after tile 0's ``in_end`` beat
+       is judged against tile 0, because the fill tile flips at issue, and it adds into tile 1's unsent sum.
+     - serious
+     - The fill tile is a register that flips at the acceptance of an ``in_end`` beat.
+     - Bench run ``model_cases`` (DR-11 case, the beat refused 87 cycles, bit-exact); the pipeline model,
+       whose copy with the tile flipping at issue reads a stale sum.
+   * - DR-12
+     - A one-beat tile ends right after tile 0, and a beat for tile 0's last token is accepted before tile
+       0's drain starts, so it forwards tile 0's sum and is sent with it.
+     - serious
+     - Each tile's acceptance limit is 0 from the acceptance of its ``in_end`` beat until its drain starts,
+       whether that drain is queued or not.
+     - Bench runs ``short_tiles`` (back-to-back ``in_end`` beats, the beat refused 196 cycles) and
+       ``out_stall`` (a short tile while a drain is queued, output stalled); the tile message model and
+       the pipeline model.
+   * - DR-13
+     - The budget from the row inputs to ``in_ready`` was given as 142 ps, but the derate and the input
+       driver leave about 110 ps, and the internal accept would load the port's net.
      - minor
-     - Latency counts from acceptance. A beat that waits for nothing takes W + 1 cycles, and the interface
-       document bounds a held beat at 17 cycles (15 at 8 lanes) when no release wait is involved.
-     - The latency probe measures every beat in every bench run from its acceptance. ``make
-       check-latency`` judges every beat against the specification's 10 cycles and fails: 5 of the 10
-       bench runs exceed them (held beats up to 17 cycles in ``hazards``, release waits up to 429 in
-       ``model_cases``), which ``signoff/pending`` lists. Beats that wait for no release stay within the
-       interface document's 17 cycles (run records "Latency from acceptance" and "Release 1.0").
+     - The pin has a gate and a copy of the refusal state of its own, the pins stand side by side in the
+       middle of the column, and the internal accept takes a second copy.
+     - The path's slack at SS with OCV at placement and after routing, with its levels and wire, in the run
+       record of release 1.1, and sign-off's setup check.
+   * - DR-14
+     - The second entry of the input register can no longer fill, because every accepted beat issues at
+       the next edge.
+     - minor
+     - ``upc_in`` has one entry, and the hold counter becomes the refused cycles counter.
+     - Coverage in sign-off; bench run ``hazards`` compares REFUSED_CYCLES read over APB with its own
+       count (1,366 cycles), as every run does.
    * - R2-1
      - With a token count of 8 and one expert per token, the fourth fill goes to a tile that still holds
        the second fill and has not begun to drain, and tokens below the release count pass, so two fills
        are summed.
      - serious
      - Each tile has its own drain-pending state and release count. From the issue of its ``in_end`` beat
-       until its own drain releases a token, beats for that token wait and reserve no bank.
+       until its own drain releases a token, beats for that token wait and reserve no bank. Since release
+       1.1 such beats are refused at the port and the count falls at the end's acceptance (DR-12).
      - Bench runs ``short_tiles`` and ``model_cases`` (cases M-1 and M-2); tile message model.
    * - R2-2
      - Port flops reset from the first synchronizer stage can go metastable or disagree.

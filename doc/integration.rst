@@ -292,7 +292,7 @@ while the ``clk`` domain answers.
      - RO
      - 0
    * - 0x020
-     - HOLD_CYCLES
+     - REFUSED_CYCLES
      - RO
      - 0
    * - 0x024

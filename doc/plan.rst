@@ -307,9 +307,12 @@ macro. Synthesis maps to LVT and RVT, and SLVT is used only by timing repair, wi
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d9c7eac``, the last commit that changed ``rtl/`` or ``design.json``. The
-first pass to GDS and the whole sign-off runs (run table, rows from "Reset stages at the pin" on) called for
-no RTL change. A later RTL change needs a reason from a report, a review or a failing test, named in its
+The RTL is frozen at commit ``73dc268``, the last commit that changed ``rtl/`` or ``design.json``. Release
+1.0 froze it at ``d9c7eac``. Its latency check then failed (beats held after acceptance took up to 17 cycles,
+and up to 429 while waiting for a token's release), and two commits changed the RTL for that reason:
+``2e6b13e`` refuses a beat at the row input instead of holding it, and ``73dc268`` moves the readiness
+pin's logic into a module that synthesis builds apart, for the port path's timing (run record "Row input
+to in_ready"). A later RTL change needs a reason from a report, a review or a failing test, named in its
 commit message.
 
 The frozen RTL gives this outline in the final layout of release 1.0 (``make signoff`` in a clean clone of
