@@ -158,3 +158,43 @@ Not run
 * OpenROAD's check of the whole trial layout (only the strip) and the trial's timing.
 * Any check of the kit's own rule deck, and nothing of sign-off was examined.
 * The 6 open markers were not judged.
+
+The layout of release 1.1
+-------------------------
+
+The same checks ran on the routed and final databases of the release candidate (commit ``079e75c``,
+built in the working folder; CI's build of the same commit reached the same slack in every line of its
+flow check). ``make drc-check`` passed: the flow's own session found no marker on ``route.odb`` or
+``final.odb``, and the router's and the ECO's reports are empty. ``make drc-check-def`` failed, as on
+release 1.0, on markers that merged metal does not clear.
+
+.. list-table:: OpenROAD's check of the written DEFs, release 1.1 candidate, 4 threads
+   :header-rows: 1
+
+   * - Database
+     - Check time
+     - Markers
+     - Cleared on merged metal
+     - Keep-outs real by the LEF's text
+     - Not judged
+   * - ``route.def``
+     - 529 s
+     - 1,333
+     - 1,294
+     - 25 (M4 1, M6 21, M7 3)
+     - 14
+   * - ``final.def``
+     - 465 s
+     - 1,320
+     - 1,285
+     - 22 (M4 1, M6 18, M7 3)
+     - 13
+
+On ``final.def`` the markers lie in the south strip (390), the bank channels (366), the center column
+(320), the north strip (229) and over the macros (15); 1,255 touch signal nets and 65 a clock net. The 22
+keep-outs are the same kind as release 1.0's 27: a line end with another net's corner on the next track
+at minimum spacing, 0.25 nm inside the LEF's side extension, which the router reads on its 1 nm grid.
+8 of them touch a clock net, 14 only signal nets. The cause and its trial are as above, and no rule
+change was made, so these markers stay open. The 13 markers that the judgement does not read (12
+corner spacings, 1 keep-out) were not examined one by one; on release 1.0 the six such markers involved a
+flip-flop's own shapes or two polygons of one net.

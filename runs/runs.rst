@@ -265,3 +265,41 @@ cell area with taps and macros.
      - 0
      - 59,158 um2
      - Release 1.0
+   * - Refusal at the row input, flat synthesis (commit ``2e6b13e``), four placements of the readiness
+       logic
+     - placement
+     - -25.5 to +5.7 ps (the path to ``in_ready``)
+     - not read
+     - not judged
+     - 0
+     - not routed
+     - 57,302 um2
+     - Row input to in_ready
+   * - Refusal, the tree and global routes with the row budgets as the router's timer reads them
+     - global route (stopped)
+     - -154 ps (``in_ready``), -181 ps (accumulate chain)
+     - not read
+     - -21 ps
+     - 0
+     - not routed
+     - not read
+     - Row input to in_ready
+   * - M6 straps left out over the read pin bands, release 1.0's RTL
+     - ECO, final, sign-off grid, IR and routing
+     - +5.95 ps
+     - 0
+     - +5.88 ps
+     - 0
+     - 0
+     - not read
+     - M6 straps over the read pin bands
+   * - Refusal with the readiness logic built apart, kept and restated budgets, branch buffers and the
+       M6 change (commit ``079e75c``, the release candidate)
+     - ECO and final
+     - +4.95 ps
+     - 0
+     - +8.51 ps
+     - 0
+     - 0
+     - 59,556 um2
+     - Row input to in_ready
