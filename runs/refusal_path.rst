@@ -61,21 +61,30 @@ The router's timer at the reference register
 
 After the tree, the same path read -77 ps in the router's timer while OpenROAD's timer, the one that
 sign-off runs, read +3.2 ps on the same layout. The row budgets count from the clock's arrival at the
-register nearest the mean (``at_mean_arrival``). OpenROAD takes one arrival of that register at both
-ends of a path from an input to an output: on release 1.0's final layout, sign-off's timer gave the
-launch of ``in_valid`` and the capture of ``out_valid`` the same 621.3 ps at SS. The router's timer takes
-the late arrival, derated, at the input end and the early one at the output end (626.6 and 547.2 ps on
-the tree of this run), which no layout can win back on a path that crosses both ports. Its hold repair
-then padded the path for the same reason, with four to five buffers between the last gate and the port
-buffer (up to 100 ps).
+register nearest the mean (``at_mean_arrival``). Sign-off's timer starts an input path from that
+register's late arrival and ends an output path at the same late arrival: on release 1.0's final layout
+it gave the launch of ``in_valid`` and the capture of ``out_valid`` the same 621.3 ps at SS, and on the
+release 1.1 candidate it starts ``in_token[1]`` at 630.5 ps and captures the register behind it at its own
+early arrival. The router's timer also starts inputs at the late arrival (626.6 ps on the tree of this
+run) but ends outputs at the early one (547.2 ps), which no layout can win back on a path that crosses
+both ports. Its hold repair then padded the path for the same reason, with four to five buffers between
+the last gate and the port buffer (up to 100 ps).
 
-Each stage after the tree now restates the budgets that this concerns, with the arrival written into
-them (``flow/row_budgets.tcl``): the late row inputs and ``in_ready`` at the mean arrival at SS, and the
-early budget of ``in_ready`` at the early arrival at FF from which the router's timer starts the inputs'
-early budgets. The values are the constraints' own, and sign-off reads the constraints as written. A
-trial that restated the inputs' early budgets too, at the fast corner's arrival, made the slow corner's
-hold checks at the input registers 190 ps too strict and put eight hold buffers before every ``in_data``
-register, so those stay in the constraints' form.
+Each stage after the tree now gives ``in_ready`` its budgets against the arrival from which the router's
+timer launches the row inputs (``flow/row_budgets.tcl``): the late one at SS for setup and the early one
+at FF for hold, read off the path from ``in_valid``. The values are the constraints' own, the inputs keep
+the constraints' form, and sign-off reads the constraints as written.
+
+The first version of the file restated the late input budgets too, at the mean arrival without derate.
+That made every path from a row input to a register 30 to 50 ps easier for the router than for sign-off,
+and the first release attempt's sign-off run found three such paths short at SS (-17.0 ps into
+``u_in.token_limit[2]``, -9.2 ps into the input register's clock gate, -2.2 ps into
+``u_in.port_word_armed``) where the router had read them met; its repair had also sized the branch
+buffer of ``in_token[1]`` down to ``BUFx2`` for a load of 10.6 fF (run record "Release 1.1, first
+attempt"). The router's timer reads the same final layout at -23.8, -8.2 and -5.3 ps once the inputs keep
+their form. A trial that restated the inputs' early budgets at the fast corner's arrival made the slow
+corner's hold checks at the input registers 190 ps too strict and put eight hold buffers before every
+``in_data`` register, so those were never changed.
 
 Kept cells
 ----------
@@ -95,10 +104,9 @@ Each refusal pin's port buffer also drives the input register, the pin copy of t
 engine's accept. In the run with the kept cells, repair put a buffer between the port buffer and the
 logic to in_ready (17.7 ps), and the path ended at -10.6 ps after the ECO. Placement now inserts, right
 after the port buffers, a buffer for each refusal pin that takes every load outside the path, and keeps
-the port buffer's net as it is. In the run of the flow that release 1.1 is built with, the path read
-+4.3 ps at placement, +3.2 ps on extracted routes and stayed kept through the ECO, whose worst setup was
-+4.95 ps at SS and worst hold +8.51 ps at FF (the router's timing, these budgets restated). The release
-run's record gives sign-off's figure.
+the port buffer's net as it is. In the run of commit ``079e75c`` the path read +4.3 ps at placement,
++3.2 ps on extracted routes and +4.95 ps on the final layout in the router's timing (the last figure with
+the corrected budgets).
 
 Not done
 --------
