@@ -5,12 +5,15 @@ The requirements ask for a short note on the threshold voltage mix, the wire len
 throughput of ``upc``. This note gives those, the latency from acceptance to write-back, power and IR drop,
 and the cells of the final layout by kind.
 
-Every figure comes from the release run of release 1.0: ``make signoff`` in a clean clone of commit
-``414d24f`` with ``build/`` linked to an empty folder, which built every stage from synthesis to GDS, ran
-the whole sign-off run with ``--record`` and the project's own checks on the same layout (run record
-"Release 1.0"). "Sign-off" below means that run's sign-off folder, "own check" one of the project's checks
-in it. Figures on paths through an SRAM rest on the macro's typical-only timing and power views and are
-estimates.
+The figures of the threshold voltage mix, the wire length and the cells come from the first release
+attempt of release 1.1: ``make signoff`` in a clean clone of commit ``079e75c`` with ``build/`` linked to
+an empty folder, which built every stage from synthesis to GDS and ran the project's own checks on the
+final layout (run record "Release 1.1, first attempt"). That attempt missed setup at SS, so release 1.1 is
+not made yet. The latency figures come from ``make check-latency`` on the RTL of release 1.1, which that
+run repeated at 16 lanes with the same result. The throughput, power and IR drop figures are still those
+of release 1.0's release run (commit ``414d24f``, run record "Release 1.0"), whose layout is the released
+one. "Sign-off" below means that run's sign-off folder. Figures on paths through an SRAM rest on the
+macro's typical-only timing and power views and are estimates.
 
 Threshold voltage mix
 ---------------------
@@ -18,7 +21,7 @@ Threshold voltage mix
 The specification allows at most 28% of the cells in SLVT. The own check ``make check-vt`` counts the
 standard cells of the final DEF by their library, with taps, fillers and decaps left out.
 
-.. list-table:: Vt mix of the final layout (own check, release run)
+.. list-table:: Vt mix of the final layout (own check, first attempt of release 1.1)
    :header-rows: 1
 
    * - Flavor
@@ -27,29 +30,30 @@ standard cells of the final DEF by their library, with taps, fillers and decaps 
      - Registers
      - Share of registers
    * - RVT
-     - 54,011
-     - 53.84%
-     - 15,290
-     - 86.43%
+     - 53,719
+     - 52.88%
+     - 15,376
+     - 88.13%
    * - LVT
-     - 22,304
-     - 22.23%
-     - 2,401
-     - 13.57%
+     - 23,511
+     - 23.14%
+     - 2,071
+     - 11.87%
    * - SLVT
-     - 24,011
-     - 23.93%
+     - 24,354
+     - 23.97%
      - 0
      - 0.00%
    * - Total
-     - 100,326
+     - 101,584
      -
-     - 17,691
+     - 17,447
      -
 
-SLVT is 23.93% of the cells against the limit of 28%, and 15.27% of their area. Synthesis maps with all
+SLVT is 23.97% of the cells against the limit of 28%, and 17.79% of their area. Synthesis maps with all
 three flavors, the flow's timing repair picks SLVT where a path needs it, and the ECO's recovery swaps SLVT
-cells with more than 100 ps of setup slack to LVT until the share is under 24%. No register is SLVT: synthesis maps the
+cells with more than 100 ps of setup slack to LVT until the share is under 24%. The cells of the path
+from the row inputs to ``in_ready``, which the flow keeps once placed, are left as they are. No register is SLVT: synthesis maps the
 registers in RVT, timing repair moves some to LVT, and the 4,184 registers that drive the SRAMs' inputs are kept out of SLVT so that
 their hold at FF does not rest on the SRAM clock's early arrival (design review DR-9).
 
@@ -63,29 +67,31 @@ so a net with a long trunk and short branches is judged by its farthest load. Cl
 the rest. A load that no wire of its net touches is measured to the nearest point of the net's wires plus
 the gap, and listed.
 
-.. list-table:: Wire length (own check, release run)
+.. list-table:: Wire length (own check, first attempt of release 1.1)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Nets measured
-     - 103,585 signal nets and 1,735 clock nets (115 without a load)
+     - 104,861 signal nets and 1,726 clock nets (129 without a load)
    * - Nets over 150 um
-     - 4, all signal nets of fanout 1, none a clock net
+     - 6, of them 4 clock nets
    * - Longest
-     - 158.2 um (``net11867``), then 154.4, 152.9 and 151.7 um
+     - 205.0 um (``clknet_2_0__f_u_bank5__1552_``), then 174.8, 161.6, 161.5, 156.9 and 151.2 um
    * - Verdict
      - FAIL, listed in ``signoff/pending``
 
-The target is missed by four nets. Each is a hop of the accumulate read chain between neighbouring bank
-channels (bank 3 to bank 4 twice, bank 2 to bank 3, bank 6 to bank 5), whose pins are 75 to 80 um apart.
-Its route rises 20 to 30 um over the SRAMs to find a free M6 track, so the wire reaches 152 to 158 um.
-Over the macros M6 is the only routing layer that crosses the row, and in each gap between channels 512
-accumulate hops share about 580 of its tracks, in the band of the read pins, with the power straps. The
-flow's last step, the ECO, cuts every routed net over 150 um at the free point of its routed path nearest
-the middle. It cut 14 nets there at no setup cost, but these four run only over macros and bank regions,
-where no cell can stand. Spreading the accumulate stage over more of the channel's height, or thinning the
-M6 straps over the macros, is what would move them (run record "Bands across the macro row").
+The target is missed by six nets. Two are accumulate read hops from bank 2 to bank 3 (161.5 and 156.9
+um), of the kind that release 1.0 missed by four. The flow now leaves the M6 straps out over the SRAMs'
+read pin bands, which gives these hops the tracks that the straps took and brought release 1.0's RTL to one
+net of 151.2 um (run record "M6 straps over the read pin bands"), and the ECO cuts every routed signal net
+over 150 um where a cell can stand. The other four are clock nets of the trees below the write gates of
+banks 3 and 5 and the read gate of bank 2, whose level and leaf buffers stand in the south strip, up to
+140 um from the registers that they clock. The ECO's cuts do not touch clock nets, and a repair of long
+clock nets in the tree stage was tried and taken out, because its buffers unbalanced the tree (-120 ps of
+setup after the tree). Release 1.0 had no clock net over the limit. The flow of commit ``6017bad``, which
+fixes the first attempt's setup misses, built in the working folder from the tree on, left no routed net
+over 150 um (longest 149.5 um); the release run of that commit will measure it again.
 
 Throughput
 ----------
@@ -94,7 +100,7 @@ Sign-off's bench runs the RTL on the long workload, in which each token of 128-t
 two experts while the drain of the previous tile runs beside the fill, and on a workload with one expert
 per token, where fill and drain take the same time. It reports accepted beats per cycle over each run.
 
-.. list-table:: Throughput (sign-off's bench, release run)
+.. list-table:: Throughput (sign-off's bench, release run of release 1.0)
    :header-rows: 1
 
    * - Workload
@@ -114,74 +120,70 @@ Latency from acceptance
 -----------------------
 
 The requirements fix the latency at no more than 10 cycles from the cycle in which a beat is accepted
-(``in_valid`` and ``in_ready`` high) to the cycle in which its sum is written. A probe bound into the bench
-by the make targets measures every beat of every bench run that way, and the own check ``make
-check-latency`` judges them (run record "Latency from acceptance"). The UPC engine interface document,
-section "Latency", states the bound and the cases it covers.
+(``in_valid`` and ``in_ready`` high) to the cycle in which its sum is written. The engine refuses a beat
+that would have to wait, so every accepted beat issues at the next edge and is written exactly W + 1
+cycles after its acceptance: 9 at 16 lanes and 10 at 8 lanes (UPC engine interface document, section
+"Latency"). A probe bound into the bench by the make targets asserts that for every beat of every bench
+run, and the own check ``make check-latency`` judges every accepted beat against the specification's 10
+cycles, with no class of beat left out.
 
-.. list-table:: Latency from acceptance to write (own check, release run, 16 lanes)
+All 30,379 beats of the ten runs were written exactly 9 cycles after acceptance at 16 lanes and exactly 10
+at 8 lanes, so the check passes at both lane counts. A cycle can be refused for more than one cause, so
+the causes can add up to more than the total. The check was also seen to fail on a copy of the RTL with
+a forced one-cycle hold after acceptance (10 cycles, not 9); the runs' lines are kept in
+``runs/excerpts/latency_check_1_1.txt``.
+
+.. list-table:: Refused cycles and latency by bench run (``make check-latency``)
    :header-rows: 1
 
    * - Bench run
      - Beats
-     - Longest without a release wait
-     - Beats that waited for a release, longest
+     - Refused cycles at 16 lanes (word, bank, token)
+     - Refused cycles at 8 lanes (word, bank, token)
    * - workload
      - 8,192
-     - 9
-     - none
+     - 0 (0, 0, 0)
+     - 0 (0, 0, 0)
    * - one_expert
      - 4,096
-     - 9
-     - none
+     - 0 (0, 0, 0)
+     - 0 (0, 0, 0)
    * - hazards
      - 2,752
-     - 17
-     - 15, 309
+     - 1,366 (251, 876, 339)
+     - 4 (0, 4, 0)
    * - out_stall
-     - 3,072
-     - 9
-     - 54, 251
+     - 3,212
+     - 1,769 (0, 0, 1769)
+     - 1,632 (0, 0, 1632)
    * - reset_main
-     - 5,420 written (5 dropped by ``rst_n``)
-     - 9
-     - none
+     - 5,420 (3 dropped by ``rst_n``)
+     - 3 (3, 0, 0)
+     - 0 (0, 0, 0)
    * - reset_apb
      - 4,096
-     - 9
-     - none
+     - 0 (0, 0, 0)
+     - 0 (0, 0, 0)
    * - apb
      - 164
-     - 10
-     - none
+     - 3 (1, 2, 0)
+     - 2 (0, 2, 0)
    * - special
      - 1,477
-     - 14
-     - none
+     - 986 (888, 192, 0)
+     - 0 (0, 0, 0)
    * - short_tiles
-     - 744
-     - 10
-     - 47, 145
+     - 874
+     - 1,332 (0, 0, 1332)
+     - 1,009 (0, 0, 1009)
    * - model_cases
-     - 56
-     - 15
-     - 10, 429
+     - 96
+     - 1,088 (3, 29, 1070)
+     - 1,022 (0, 15, 1020)
 
-A beat that finds the input and issue registers free is written 9 cycles after its acceptance, so the two
-workload runs meet the 10 cycles on every beat. Two causes add to that:
-
-* A hazard hold. A beat of the same token and chunk as a beat one cycle ahead, or of the same bank as a
-  beat W - 2 cycles ahead, waits in the issue register, and the beats behind it wait with it. The
-  interface document bounds a beat that waits for no release at 17 cycles at 16 lanes (15 at 8 lanes),
-  and bench run ``hazards`` reaches 17.
-* A release wait. A beat for a token of a tile that is still draining waits until the drain has zeroed
-  that token, which takes as long as the vector unit takes to accept the words ahead of it. It has no
-  bound: up to 429 cycles in bench run ``model_cases``.
-
-The maximum over all 30,069 beats of the ten runs is 429 cycles. The check therefore fails: 5 of the 10
-runs exceed the specification's 10 cycles (``hazards``, ``out_stall``, ``special``, ``short_tiles`` and
-``model_cases``), and the miss is listed in ``signoff/pending``. It was also shown to fail on a beat of
-run ``hazards`` held four cycles past the 17-cycle bound by a force in the probe.
+The waits that release 1.0 held inside the engine (up to 17 cycles for a repeated word or bank, and up to
+429 for a token's release) now fall before acceptance as refused cycles. The throughput of the two
+workload runs is unchanged, because well-formed rows are never refused.
 
 Power and IR drop
 -----------------
@@ -189,7 +191,7 @@ Power and IR drop
 Sign-off estimates power at TT (0.7 V) from the activity of the long workload in functional mode, and
 the static IR drop of each rail with the supplies ideal at the block's M9 pins.
 
-.. list-table:: Power at TT on the long workload (sign-off, release run)
+.. list-table:: Power at TT on the long workload (sign-off, release run of release 1.0)
    :header-rows: 1
 
    * - Group
@@ -207,7 +209,7 @@ the static IR drop of each rail with the supplies ideal at the block's M9 pins.
    * - of which leakage
      - 2.4
 
-.. list-table:: Static IR drop at TT (sign-off, release run)
+.. list-table:: Static IR drop at TT (sign-off, release run of release 1.0)
    :header-rows: 1
 
    * - Rail
@@ -230,45 +232,48 @@ Cells by kind
 ``make cell-kinds`` sorts the cells of the final DEF by kind, from their names and masters and the
 synthesized netlist (run record "Closure", where the rules and the hold buffers by endpoint are given).
 
-.. list-table:: Cells of the final layout (release run)
+.. list-table:: Cells of the final layout (first attempt of release 1.1)
    :header-rows: 1
 
    * - Kind
      - Cells
      - Area, um2
    * - Synthesized logic
-     - 47,360
-     - 4,464.5
+     - 46,031
+     - 4,409.6
    * - Registers (flops, scan flops)
-     - 17,691
-     - 6,499.4
+     - 17,447
+     - 6,511.6
    * - Clock tree buffers and clock gates
-     - 1,734
-     - 344.1
+     - 1,725
+     - 336.8
    * - Clock gate enable buffers
-     - 183
-     - 13.4
+     - 192
+     - 35.8
    * - Port buffers
-     - 700
-     - 52.9
+     - 699
+     - 55.0
+   * - Branch buffers of the refusal's inputs
+     - 11
+     - 1.0
    * - Wire length repeaters
-     - 1,962
-     - 181.2
+     - 2,104
+     - 211.3
    * - Slew and load repeaters
-     - 1,614
-     - 148.3
+     - 1,484
+     - 142.6
    * - Timing-driven placement buffers
-     - 13,290
-     - 1,124.4
+     - 11,112
+     - 1,034.8
    * - Setup repair buffers and rebuilt logic
-     - 4,643
-     - 464.1
+     - 8,593
+     - 847.7
    * - Hold buffers
-     - 11,149
-     - 923.6
+     - 12,186
+     - 1,027.8
    * - Standard cells without taps
-     - 100,326
-     - 14,215.6
+     - 101,584
+     - 14,614.0
    * - Taps and end caps
      - 8,725
      - 254.4
@@ -276,5 +281,6 @@ synthesized netlist (run record "Closure", where the rules and the hold buffers 
      - 16
      - 44,688.0
 
-Fillers and decaps (1,231,286 cells, 35,506.5 um2) are counted apart. The plan expected about 80,000
+The branch buffers are the cells that the kinds script leaves unclassified (11 cells). Fillers and decaps
+(1,209,141 cells, 34,881.0 um2) are counted apart. The plan expected about 80,000
 placed cells; the plan's section "RTL freeze" gives the reasons for the difference.

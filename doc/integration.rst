@@ -176,6 +176,29 @@ holds it at its own constant value. Every input is registered before it is used,
 drives the output register's load and the output buffer's pop directly, so it has 442 ps inside the block
 after its input delay and the setup uncertainty of 25 ps.
 
+From release 1.1 on, ``in_valid``, ``in_token`` and ``in_chunk`` also reach ``in_ready`` in the same cycle,
+through the refusal of the offered beat (UPC engine interface document, section "Row input"). The path
+lies between the two row budgets, so the block has 847 - 340 - 340 - 25 = 142 ps for it, and the tile must
+not make ``in_valid`` or the header depend on ``in_ready`` in the same cycle. The Liberty models carry the
+arcs from these eleven inputs to ``in_ready``. In the views written from the final layout of release
+1.1's first attempt (commit ``079e75c``), at an input slew of 10 to 20 ps and a load of 5.76 fF (the
+table points nearest the budgets' driver and the 4 fF load), they read:
+
+.. list-table:: Arcs to ``in_ready`` in the Liberty models (views of the first attempt of release 1.1)
+   :header-rows: 1
+
+   * - From
+     - SS
+     - FF
+   * - ``in_token``, ``in_chunk`` (worst arc, ``in_token[1]`` rising)
+     - 126.4 ps
+     - 73.8 ps
+   * - ``in_valid``
+     - 55.6 to 76.1 ps
+     - 33.2 to 47.4 ps
+
+These figures will be taken again from the views of the release run of release 1.1.
+
 Hold across the boundary
 ------------------------
 

@@ -303,3 +303,13 @@ cell area with taps and macros.
      - 0
      - 59,556 um2
      - Row input to in_ready
+   * - The same with the inputs' budgets as written and only ``in_ready``'s restated (commit
+       ``6017bad``, working folder, from the tree on)
+     - ECO and final
+     - +4.48 ps
+     - 0
+     - +8.99 ps
+     - 0
+     - 0
+     - not read
+     - Row input to in_ready

@@ -3,12 +3,12 @@
 `upc` is the un-permute and combine engine of an accelerator tile. It takes the expert array's output
 rows in expert order, scales each row by its BF16 gate weight, adds it into its token's FP32 accumulator
 in one of sixteen SRAMs, and sends each finished tile of 128 tokens to the vector unit in token order,
-rounded to BF16. It is one flat hard macro on ASAP7, 767.448 by 129.600 um, built for 847 ps at the SS
+rounded to BF16. It is one flat hard macro on ASAP7, 767.448 by 129.600 um in release 1.0, built for 847 ps at the SS
 corner, with an APB register block on its own 10 ns clock.
 
 ![Final layout of release 1.0](doc/images/upc_routed.png)
 
-The picture is the final layout of release 1.0 (the release run below), supply nets hidden, drawn by
+The picture is the final layout of release 1.0 (its release run, run record "Release 1.0"), supply nets hidden, drawn by
 `make readme-image` from that run's final DEF: the sixteen SRAMs (light rectangles) stand in one row,
 5.4 um north of the middle, as eight facing pairs under the signal wires on M5 to M7; each bank's
 registers fill the channel between its pair, with the read registers and accumulate gates in bands beside
@@ -18,83 +18,108 @@ south.
 
 ## Status
 
-**Not signed off.** Release 1.0 is commit `414d24f`. The sign-off command passes it: the release run's
-whole sign-off run ended **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record N/A), both modes at SS, TT and FF. Two targets of the specification that the command does not judge
-are **missed**, and the project's own checks fail on them in the same run: 4 routed nets run over 150 um
-between drivers (longest 158.2 um), and beats that are held or wait for their token's release take more
-than the 10 cycles from acceptance to write-back (up to 17 held, up to 429 waiting for a release). Both
-are listed in `signoff/pending` with their causes. Every other own check passed on the same layout.
+**Not signed off, and release 1.1 is not made yet.** Release 1.0 (commit `414d24f`) is still the
+released layout; its sign-off run passed and its figures are in the run record "Release 1.0". Two of the
+project's own checks failed on it: the latency from acceptance (beats held inside the engine took up to 17
+cycles, and up to 429 waiting for a token's release, against the specification's 10) and the wire length.
 
-Every figure below comes from one run, the **release run**: `make signoff` in a clean clone of commit
-`414d24f`, with `build/` linked to an empty folder, which built every stage from synthesis to GDS (the
-final layout, `build/upc/`), ran `signoff run signoff/upc.toml -D layout=upc -j 12 --record` on it to its
-end (folder `build/signoff/upc.full`) and the project's own checks beside it; then `make views` in that
-build (run record "Release 1.0", which compares its figures with this file's before it). "Sign-off" in
-the table names that sign-off run, and `make ...` an own check in the same build. Only the CI row comes
-from another run, which it names.
+Main now carries the RTL and flow of release 1.1. The engine refuses a beat at the row input instead of
+holding it, so every accepted beat is written exactly 9 cycles after acceptance (10 at 8 lanes), and the
+latency check passes. This makes a combinational path from `in_valid`, `in_token` and `in_chunk` to
+`in_ready`, timed within the two 340 ps row budgets with no exception. The first release attempt built
+commit `079e75c` from a clean clone (run record "Release 1.1, first attempt"): every own check but wire
+length passed, and CI passed, but sign-off's setup check at SS found three paths from the row inputs into
+the registers beside the pins 2.2 to 17.0 ps short. The flow had restated the late input budgets in a way
+that made those paths easier for the router than for sign-off. Commit `6017bad` keeps the inputs' budgets as
+written and restates only `in_ready`'s. Its flow, built in the working folder from the tree on, ends with
+setup +4.48 ps at SS and hold +8.99 ps at FF in the router's timing, and no routed net over 150 um
+(longest 149.5 um). Sign-off's timing checks on that layout, run alone in the working folder, give the
+figures in the run record "Row input to in_ready". The next step is the release run of that commit.
 
-| Target | Specification | Measured | Source | State |
+Every figure in the table names its run. "First attempt" is `make signoff` in a clean clone of commit
+`079e75c` with `build/` linked to an empty folder (run record "Release 1.1, first attempt"); "release 1.0"
+is the release run of release 1.0, whose layout the sign-off figures describe until release 1.1 is made.
+
+| Target | Specification | Measured | Run and source | State |
 |---|---|---|---|---|
-| Main clock at SS, with OCV | 847 ps | worst setup slack +14.2 ps in func at SS (+134.7 ps at TT, +187.2 ps at FF) | sign-off: slack | met |
-| Hold at FF, both modes | met | +8.5 ps at FF in func and in shift; +28.3 ps at SS and +15.8 ps at TT | sign-off: slack | met |
-| Clock pin slew at TT | at most 60 ps (sign-off's bar on ASAP7) | 53.4 ps, no clock pin of 17,691 over | sign-off: clocks | met |
-| Port register skew | at most 42.35 ps (sign-off's bar) | `clk` 30.8 ps at SS, 31.3 ps at TT, 31.0 ps at FF, none of 850 port registers over | sign-off: clocks | met |
-| Throughput, long workload | 1 beat per cycle | 1.0000 (one expert per token: 1.0000) | sign-off's bench, figure `bench_beats_per_cycle` | met on RTL |
-| Accept-to-write latency | at most 10 cycles | 9 cycles on every beat of the workload runs; held beats up to 17 (`hazards`), beats that wait for their token's release up to 429 (`model_cases`); 5 of 10 bench runs over 10 | `make check-latency` | **missed** |
-| Die area (goal) | at most 99,500 um2 | 99,461 um2 (767.448 x 129.600 um) | sign-off: goals | met |
-| Outline and utilization | about 6:1, 56% | core 765.29 x 127.44 um (6.01:1); 56.0% at synthesis, 58.9% placed, 60.7% in the final layout | `make check-floorplan` on the final DEF; flow logs | met |
-| SLVT share | at most 28% | 23.93% of 100,326 cells; no register and none of the 4,184 SRAM input registers in SLVT | `make check-vt` | met |
-| Wire length between drivers | at most 150 um | 4 routed signal nets over 150 um, longest 158.2 um | `make check-wire-length` | **missed** |
-| Clock tree | SRAMs one buffer early | every SRAM clocked at least 42.3 ps before its registers at SS and 24.2 ps at FF | `make check-clock` | met |
-| Static IR drop | at most 3% per rail | 1.05% on VDD (7.34 mV), 1.10% on VSS (7.71 mV), each rail fed over its 108 pin shapes on M9 | sign-off: ir | met |
-| Power at TT | reported | 188.6 mW on the long workload (SRAMs 133.1 mW, an estimate) | sign-off: power | reported |
-| DRC and LVS | no class beyond a stock block's; LVS clean | DRC passed (markers only in the 15 rules that stock blocks break too, the deck on 201 of 1,001 windows); LVS passed: no open among 105,430 nets, no short, wells tied to taps (metal traced to the cells' pins, the kit having no LVS deck) | sign-off: drc, lvs | met |
-| Routing | no violation, no overflow | no open, short or rule violation among 105,428 signal nets; no global routing cell over capacity | sign-off: routing; flow logs | met |
-| Cells | about 80,000 placed | 68,742 synthesized, 100,326 standard cells in the final layout without taps (109,067 with taps, end caps and SRAMs) | `make cell-kinds` | 25% over the plan's first estimate, within the specification's ceiling of 160,000; planned size corrected in the plan |
-| Coverage | 90% of lines and branches | 99.06% of lines (634 of 640), 98.31% of branches (232 of 236); no exclusion (sign-off leaves out 5 points in constant functions) | sign-off: coverage; also in CI | met |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off: mutants; also in CI | met, three survivors listed below |
-| Equivalence of the last netlist | proved | `final.v` proved equal to `synth.v`, and `synth.v` to the RTL (exit 0 in both jobs, `scan_en` held at 0); sign-off's equiv and rtl checks passed too | `make equiv`; sign-off: equiv, rtl | met |
-| Scan | chains shift | 32 chains shift 17,666 flops, lengths 78 to 619 | `make check-scan` | met |
-| Four-state start | no unknown outputs | no unknown control output after reset, no unknown output after its first transfer | `make check-four-state` | met |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all written and read back; LEF of 706 pins, 767.448 x 129.600 um, M1 to M7 obstructed over the whole block; each corner's timing model in a session of its own (setup +5.5 ps at SS, hold +9.4 ps at FF there) | `make views` in the release run | written |
-| CI | about 30 minutes | 988 s from a fresh clone with an empty HOME (steps below) | `.ci/run` at commit `414d24f` | met |
+| Accept-to-write latency | at most 10 cycles | every one of 30,379 beats of the ten bench runs written exactly 9 cycles after acceptance (exactly 10 at 8 lanes) | first attempt: `make check-latency` | **met** |
+| Throughput, long workload | 1 beat per cycle | 1.0000 (one expert per token: 1.0000) | bench on the RTL of `73dc268` (`make sim`) | met on RTL |
+| Main clock at SS, with OCV | 847 ps | first attempt: worst setup -17.0 ps at SS (`in_token[1]` to `u_in.token_limit[2]`); release 1.0: +14.2 ps | sign-off: slack | **missed** in the first attempt |
+| Path from the row inputs to `in_ready` | within both row budgets, no exception | +4.95 ps at SS in the router's timing on the first attempt's final layout, 5 levels of logic between the port buffers | flow (run record "Row input to in_ready") | met in the flow; sign-off's figure comes with the release run |
+| Hold at FF, both modes | met | release 1.0: +8.5 ps; first attempt's flow: +8.5 ps at FF | sign-off: slack; flow check | met in release 1.0 |
+| SLVT share | at most 28% | 23.97% of 101,584 cells; no register in SLVT | first attempt: `make check-vt` | met |
+| Wire length between drivers | at most 150 um | first attempt: 6 routed nets over 150 um, longest 205.0 um (4 clock nets, 2 accumulate hops); flow of `6017bad` in the working folder: none, longest 149.5 um; release 1.0: 4 nets, 158.2 um | `make check-wire-length` | **missed** in the first attempt, in `signoff/pending` |
+| Clock tree | SRAMs one buffer early | every SRAM clocked at least 39.1 ps before its registers at SS and 19.6 ps at FF | first attempt: `make check-clock` | met |
+| Outline and utilization | about 6:1, 56% | die 765.666 x 129.600 um (99,231 um2); core 763.51 x 127.44 um (5.99:1); 56.0% at synthesis, 61.2% placed | first attempt: `make check-floorplan` | met |
+| Die area (goal) | at most 99,500 um2 | 99,231 um2 | first attempt's final DEF | met |
+| Cells | about 80,000 placed | 68,526 synthesized; 101,584 standard cells without taps in the final layout (110,325 with taps, end caps and SRAMs) | first attempt: `make cell-kinds` | 27% over the plan's first estimate, planned size corrected in the plan |
+| Equivalence of the last netlist | proved | `final.v` equal to `synth.v`, and `synth.v` to the RTL (exit 0 in both jobs) | first attempt: `make equiv` | met |
+| Scan | chains shift | 32 chains shift 17,422 flops, lengths 78 to 603 | first attempt: `make check-scan` | met |
+| Four-state start | no unknown outputs, `in_ready` known with an unknown idle header | no unknown control output after reset, no unknown output after its first transfer | first attempt: `make check-four-state` | met |
+| Static IR drop | at most 3% per rail | M6 straps left out over the read pin bands on release 1.0's RTL: 1.28% on both rails; release 1.0: 1.05% / 1.10% | sign-off: ir (run record "M6 straps over the read pin bands") | met in both runs |
+| Coverage | 90% of lines and branches | 99.07% of lines (641 of 647), 98.30% of branches (231 of 235) | `signoff run --only lock,design,bench,coverage` on the RTL of `2e6b13e` | met |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 caught (2 set aside), 19 of 20 control (1 equivalent); the three survivors of release 1.0 | first attempt: sign-off's mutants check | met |
+| CI | about 30 minutes | 1,363 s from a clean clone of `079e75c` with an empty HOME, beside the first attempt's flow | `.ci/run` | met |
 
-Open items are listed with their figures in `signoff/pending`. The closure record (run record "Closure")
-gives the final layout's stages, cells by kind and worst paths, and the block note (`doc/block_note.rst`)
-the Vt mix, wire length, throughput, latency, power and IR drop.
+Open items are listed with their figures in `signoff/pending`. The block note (`doc/block_note.rst`)
+gives the Vt mix, wire length, latency and cells of the first attempt's layout.
+
+### What changed from release 1.0
+
+- **Refusal at the row input.** `in_ready` is the registered readiness and not (`in_valid` and a match of
+  `in_token` and `in_chunk` with the beat one edge ahead, the beat W-2 edges ahead, or the acceptance
+  limit of the tile that the beat would enter). Every accepted beat issues at the next edge, the input
+  register has one entry, the fill tile flips at the acceptance of an `in_end` beat, and a finished tile
+  takes no beat until its drain starts (design review DR-10 to DR-14). APB 0x020 counts refused cycles.
+- **The path from the row inputs to `in_ready`.** Its logic is built apart in synthesis
+  (`upc_in_ready`), its pins stand within 6 um of each other, and the flow keeps its cells and nets once
+  placed and gives `in_ready`'s budgets against the inputs' launch after the tree (run record "Row input
+  to in_ready").
+- **M6 straps left out over the SRAM read pin bands**, a fourth attempt at the long accumulate hops (run
+  record "M6 straps over the read pin bands").
+- **The router's check against OpenROAD's detailed route check**: `make drc-check` and
+  `make drc-check-def` (run record "Router check against OpenROAD's detailed route check").
+- CI runs the latency check beside the function checks.
 
 ### RTL freeze
 
-The RTL is frozen at commit `d9c7eac`, the last that changed `rtl/` or `design.json`; no run since called
-for an RTL change. Later RTL changes need a reason from a report, a review or a failing test, named in
-the commit. The frozen RTL gives a die of 767.448 x 129.600 um (99,461 um2, within the specification's
-goal of 99,500) and a core of 765.29 x 127.44 um (6.0:1), with utilization of 56.0% at synthesis (cells
-and macros), 58.9% placed and 60.7% in the final layout. The plan document gives the same figures in its
-section "RTL freeze".
+The RTL is frozen again at commit `73dc268`, the last that changed `rtl/` or `design.json`. Release 1.0
+froze it at `d9c7eac`; its latency check failed, and `2e6b13e` (the refusal) and `73dc268` (the readiness
+pin's logic in a module of its own, for the port path's timing) changed the RTL for that reason. The plan
+document's section "RTL freeze" gives the outline that release 1.0's RTL gave.
 
 ### Known weaknesses
 
 Found by reasoning, by probes or by the runs, and not yet answered:
 
-- 4 routed nets run over 150 um between drivers (longest 158.2 um): accumulate read hops between
-  neighbouring channels whose routes jog over the macros for a free M6 track, where the ECO's cut finds
-  no site. Three attempts were made (run records "Third pass" and "Bands across the macro row").
-- Beats that are held for a repeated word or bank take up to 17 cycles from acceptance, and beats that
-  wait for their token's release have no bound (up to 429 cycles in bench run `model_cases`); the
-  specification asks for 10. The frozen RTL accepts such beats and holds them in the input register.
-- 5,181 hold buffers pad 3,700 of the 17,666 scan inputs (1.4 each), because the chains are stitched by
-  location before the clock tree exists and neighbours hang on different leaves (run record "Closure").
-  Stitching along the tree's leaves was not tried.
-- The ECO's first move of a far port register (commit `d0321cd`) hung it on a gated clock; the
-  equivalence proof of the final netlist found it in the first release attempt. The ECO now keeps a moved
-  register on its own clock gate or port, and the proof passes, but the move itself is checked only by
-  that proof and the clock check.
-- OpenROAD's own design rule check of detailed routes (`drt::check_drc`), run by hand on the final DEF
-  of the release run in the strip from x 212 to 348 um, reported 321 markers (end-of-line keep-out, metal
-  and corner spacing, minimum width on M1 to M6), 307 of them already in the routed DEF before the ECO.
-  The router's own check reports none on the same databases, and sign-off's routing check passed. The
-  markers were not looked into further, and the rest of the die was not probed.
+- Release 1.1 is not made: its first attempt missed setup at SS by up to 17.0 ps on paths from the row
+  inputs into the registers beside the pins, and the fix has been run through the flow only, not through
+  sign-off.
+- The path from the row inputs to `in_ready` has only a few ps of slack at SS (+4.95 ps in the router's
+  timing on the first attempt's final layout), and its cells are kept from placement on, so later repair
+  cannot win more there.
+- 6 routed nets ran over 150 um between drivers in the first attempt's layout (longest 205.0 um). Four were
+  clock nets of the trees under the write gates of banks 3 and 5 and the read gate of bank 2, whose
+  buffers stood in the south strip up to 140 um from their registers, which release 1.0 never had. The
+  flow of `6017bad` left none in the working folder, but nothing in it keeps a tree's buffers near their
+  registers, and a repair of long clock nets in the tree stage unbalanced the tree and was taken out.
+- OpenROAD's detailed route check of the written DEFs leaves 22 end-of-line keep-outs on the first
+  attempt's `final.def` that lie 0.25 nm inside the LEF's rule, which the router reads on its 1 nm grid,
+  and 13 markers that the judgement on merged metal does not read. The router's own check finds none.
+- 5,730 hold buffers pad scan inputs in the first attempt's layout, because the chains are stitched by
+  location before the clock tree exists. Stitching along the tree's leaves was not tried.
+- The router's timer derates the reference register's arrival differently from sign-off's at output
+  ports; the flow restates `in_ready`'s budgets for it, and the other output ports keep the router's
+  stricter reading.
+- Sign-off's bench checks the token refusal only from the words taken at the output; the exact check is
+  in the latency probe, which sign-off does not run. The probe reaches `u_bankN.op` beside the names that
+  the RTL offers it.
+- The word refusal cannot fire at 8 lanes, because readiness is low in the cycle after an acceptance, so
+  mutants of it are caught only at 16 lanes, which is what sign-off runs.
+- The output buffer returns its credit when a word moves to the output register, not when the port takes
+  it, so seven words can be read and not yet taken; the plan speaks of six entries covering the loop. The
+  bench found this and allows for it.
+- The ECO's move of a far port register is checked only by the equivalence proof and the clock check.
 - The wire length check measures a load that no wire of its net touches to the nearest point of the
   net's wires plus the gap, instead of failing it; opens are left to sign-off's LVS and the router's
   checks.
@@ -102,12 +127,6 @@ Found by reasoning, by probes or by the runs, and not yet answered:
   they can fire in the cycles before the reset synchronizer has asserted the logic reset.
 - The APB read tag never decides an outcome at the normal clock ratio, because the recovery wait after
   `presetn` alone already discards a stale response. No failing case exercises the tag.
-- The bound of 17 cycles for beats that wait for no release comes from a search over the plan's hold rules
-  in the latency check, not from the RTL itself. The probe checks each beat's write edge and each hold's
-  cause against the RTL.
-- The latency probe reaches inside the design, which sign-off's bench may not do, so it is bound into the
-  bench only by the make targets `sim`, `sim-lanes8`, `sim-four-state` and `check-latency`. Sign-off's
-  bench runs do not measure latency.
 - Figures on paths through an SRAM rest on a typical-only model and are estimates.
 - Three mutants survive. Reading the RTL (not a proof) shows why no test reaches them: the valid bits of
   the multiplier's and the adder's first stage held at 1 change only which cycles their clock gates open,
@@ -125,7 +144,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage, mutants), the flow at full size from
+It runs sign-off's function checks (lock, design, bench, coverage, mutants), the latency check at 16 lanes,
+the flow at full size from
 synthesis through detailed routing and the ECO with the routed design's check, the early sign-off of the placed
 design, the floorplan and scan check, and the equivalence proof of the ECO's netlist. Each step runs in a make
 of its own as soon as the steps that write what it reads are done, so the function checks run beside the
@@ -140,26 +160,27 @@ run). CI also leaves out the channel usage report of placement (`LAYOUT_REPORTS=
 placed database is written, and gives sign-off 4 cores beside the 8 of the layout. The layout is the same as
 in any other build.
 
-In a fresh clone of commit `414d24f` with an empty HOME, `.ci/run` passed in 988 s (16.5 minutes) on 15
-cores, and its routed and ECO databases were bit for bit those of the release run. The machine ran nothing
-else but the release run's sign-off, one single-threaded step at a time. Each step's wall time, in seconds
-from the start of CI:
+In a fresh clone of commit `079e75c` with an empty HOME, `.ci/run` passed in 1,363 s (22.7 minutes) on 15
+cores, while the first release attempt of release 1.1 built its layout beside it at 8 threads. Its flow
+check read the same slack as that build's in every line. Each step's wall time, in seconds from the start
+of CI:
 
 | Step | Start | Wall time |
 |---|---|---|
-| synthesis (`synth`) | 0 | 47 |
-| sign-off's function checks (`function`) | 0 | 394 |
-| floorplan | 47 | 5 |
-| proof of `synth.v` against the RTL (`equiv-synth`) | 47 | 30 |
-| placement | 52 | 79 |
-| floorplan and scan check (`check-floorplan`) | 131 | 10 |
-| clock tree | 131 | 84 |
-| routing | 215 | 432 |
-| early sign-off (`signoff-early`) | 394 | 371 |
-| ECO | 647 | 186 |
-| ECO netlist | 833 | 1 |
-| routed design's check (`flow-ci`) | 833 | 15 |
-| proof of the ECO's netlist (`equiv-layout`) | 834 | 154 |
+| latency check at 16 lanes (`latency`) | 0 | 12 |
+| synthesis (`synth`) | 0 | 42 |
+| floorplan | 42 | 10 |
+| proof of `synth.v` against the RTL (`equiv-synth`) | 42 | 39 |
+| placement | 52 | 160 |
+| floorplan and scan check (`check-floorplan`) | 212 | 11 |
+| clock tree | 212 | 198 |
+| sign-off's function checks (`function`) | 0 | 423 |
+| early sign-off (`signoff-early`) | 423 | 331 |
+| routing | 410 | 598 |
+| ECO | 1,008 | 175 |
+| ECO netlist | 1,183 | 2 |
+| routed design's check (`flow-ci`) | 1,183 | 25 |
+| proof of the ECO's netlist (`equiv-layout`) | 1,185 | 178 |
 
 Routing, the ECO and the last proof make the critical path. On a machine without the locked copy of the
 specification's limits, sign-off's lock check is N/A.
@@ -175,10 +196,11 @@ Other targets:
 | `make eco` | the scripted ECO on the routed database: threshold voltage recovery, one round of repair, the repair on extracted wires |
 | `make build/upc/eco.v` | the netlist of the ECO's database, the same file as `final.v`, without the final views (as CI proves it) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run (about three hours, 10,983 s in the release run) and the project's own checks: Vt share, wire length, clock skew and insertion, scan shift, four-state, latency, equivalence, floorplan on the final layout (outside CI) |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run (about three hours, 10,983 s in the release run of release 1.0) and the project's own checks: Vt share, wire length, clock skew and insertion, scan shift, four-state, latency, equivalence, floorplan on the final layout (outside CI) |
 | `make flow-ci` | the check of the ECO's routed database for unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router violations and slack |
 | `make signoff-early` | sign-off's early checks on the placed design |
-| `make checks` | the project's own checks (Vt, wire length, clock, scan, four-state, latency) |
+| `make checks` | the project's own checks (Vt, wire length, clock, scan, four-state, latency); `make check-latency LATENCY_LANES=8` runs the latency check at 8 lanes |
+| `make drc-check`, `make drc-check-def` | the router's rule check of the routed and final databases in the flow's own session, and OpenROAD's check of the written DEFs with each marker judged again on merged metal (about 9 minutes and 20 GB a DEF); `UPC_BUILD` and `DRC_OUT` take another build |
 | `make equiv` | proves the last netlist of the flow equal to the RTL |
 | `make cell-kinds` | the cells of a final layout by kind (synthesis, registers, clock tree, port buffers, repair by purpose, hold buffers, taps, SRAMs; fillers apart) with area and share, and the hold buffers by the endpoints that they pad; `KINDS_DEF` and `KINDS_NETLIST` name another build's layout and synthesized netlist |
 | `make worst-paths` | the ten worst setup endpoints at SS and hold endpoints at FF of mode func and the worst of mode shift in a sign-off run (`PATHS_TIMING`, its timing folder), each with its class and where it runs in the layout (`PATHS_DEF`) |
