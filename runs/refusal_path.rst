@@ -108,10 +108,54 @@ the port buffer's net as it is. In the run of commit ``079e75c`` the path read +
 +3.2 ps on extracted routes and +4.95 ps on the final layout in the router's timing (the last figure with
 the corrected budgets).
 
+Sign-off's timing on the fixed flow
+-----------------------------------
+
+The flow of commit ``6017bad`` was built in the working folder from the tree on, and sign-off's timing
+checks ran alone on its final layout (``signoff run signoff/upc.toml -D layout=upc --only
+slack,clocks,electrical,constrained,sdc,exceptions,corners,parasitics``). Slack, corners, parasitics and
+electrical passed. The worst setup at SS is the path from the row inputs to ``in_ready``, at +5.6 ps::
+
+   input external delay                    0.3400   0.9587
+   input17744/Y (BUFx6f_ASAP7_75t_SL)      0.0201   0.9842
+   u_in.u_ready._065_/Y (XNOR2x1_SL)       0.0203   1.0045
+   u_in.u_ready._074_/Y (NOR2x1_SL)        0.0121   1.0166
+   u_in.u_ready._095_/Y (AND4x1_SL)        0.0299   1.0464
+   u_in.u_ready._096_/Y (AOI21x1_SL)       0.0101   1.0565
+   u_in.u_ready._097_/Y (AO31x2_SL)        0.0186   1.0751
+   output17820/Y (BUFx6f_ASAP7_75t_SL)     0.0195   1.0946
+   output external delay                  -0.3400   1.1007
+   slack (MET)                                       0.0056
+
+Both ends of it count from the same arrival of the reference register (0.5800 ns at SS), so the path
+has the 142 ps between the budgets. Its five levels of logic take 91 ps and the two port buffers 40 ps.
+The nets on it carry 0.7 to 5.3 fF, the largest being the input port buffer's net to the logic and its
+branch buffer.
+
+.. list-table:: Worst slack in sign-off's timing checks on the flow of ``6017bad``
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +5.6 ps (``in_token[1]`` to ``in_ready``)
+     - +18.8 ps
+   * - func, TT
+     - +43.1 ps
+     - +15.5 ps
+   * - func, FF
+     - +62.7 ps
+     - +6.4 ps
+   * - shift, SS / TT / FF
+     - +3,838.6 / +3,876.1 / +3,895.7 ps
+     - +18.8 / +15.5 / +6.4 ps
+
 Not done
 --------
 
-* The path has no margin beyond a few ps at SS in the router's timing; the wire length on it is given
-  in the run record of release 1.1 with sign-off's slack.
+* The path has no margin beyond a few ps at SS, in the router's timing and in sign-off's (+5.6 ps), and
+  its cells are kept from placement on, so later repair cannot win more there.
+* These figures come from the working folder, not yet from a release run of a clean clone.
 * A single input delay cannot be right for the hold checks of both corners, so the router still pads
   the input registers' branches for hold at FF as in release 1.0.

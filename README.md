@@ -33,8 +33,9 @@ the registers beside the pins 2.2 to 17.0 ps short. The flow had restated the la
 that made those paths easier for the router than for sign-off. Commit `6017bad` keeps the inputs' budgets as
 written and restates only `in_ready`'s. Its flow, built in the working folder from the tree on, ends with
 setup +4.48 ps at SS and hold +8.99 ps at FF in the router's timing, and no routed net over 150 um
-(longest 149.5 um). Sign-off's timing checks on that layout, run alone in the working folder, give the
-figures in the run record "Row input to in_ready". The next step is the release run of that commit.
+(longest 149.5 um). Sign-off's timing checks on that layout, run alone in the working folder, passed:
+setup +5.6 ps at SS, on the path from `in_token[1]` to `in_ready`, and hold +6.4 ps at FF (run record "Row
+input to in_ready"). The next step is the release run of that commit.
 
 Every figure in the table names its run. "First attempt" is `make signoff` in a clean clone of commit
 `079e75c` with `build/` linked to an empty folder (run record "Release 1.1, first attempt"); "release 1.0"
@@ -44,8 +45,9 @@ is the release run of release 1.0, whose layout the sign-off figures describe un
 |---|---|---|---|---|
 | Accept-to-write latency | at most 10 cycles | every one of 30,379 beats of the ten bench runs written exactly 9 cycles after acceptance (exactly 10 at 8 lanes) | first attempt: `make check-latency` | **met** |
 | Throughput, long workload | 1 beat per cycle | 1.0000 (one expert per token: 1.0000) | bench on the RTL of `73dc268` (`make sim`) | met on RTL |
-| Main clock at SS, with OCV | 847 ps | first attempt: worst setup -17.0 ps at SS (`in_token[1]` to `u_in.token_limit[2]`); release 1.0: +14.2 ps | sign-off: slack | **missed** in the first attempt |
-| Path from the row inputs to `in_ready` | within both row budgets, no exception | +4.95 ps at SS in the router's timing on the first attempt's final layout, 5 levels of logic between the port buffers | flow (run record "Row input to in_ready") | met in the flow; sign-off's figure comes with the release run |
+| Main clock at SS, with OCV | 847 ps | first attempt: worst setup -17.0 ps at SS (`in_token[1]` to `u_in.token_limit[2]`); layout of `6017bad`: +5.6 ps (+43.1 at TT, +62.7 at FF); release 1.0: +14.2 ps | sign-off: slack | **missed** in the first attempt, met on `6017bad` in the working folder |
+| Hold at FF, both modes, on `6017bad` | met | +6.4 ps at FF in func and in shift; +18.8 ps at SS, +15.5 ps at TT | sign-off `--only slack,...` in the working folder | met there |
+| Path from the row inputs to `in_ready` | within both row budgets, no exception | +5.6 ps at SS in sign-off's timing on the layout of `6017bad` (5 levels of logic, 91 ps, between the port buffers); +4.95 ps in the router's timing on the first attempt's layout | sign-off `--only slack,...` in the working folder (run record "Row input to in_ready") | met there; the release run will judge it |
 | Hold at FF, both modes | met | release 1.0: +8.5 ps; first attempt's flow: +8.5 ps at FF | sign-off: slack; flow check | met in release 1.0 |
 | SLVT share | at most 28% | 23.97% of 101,584 cells; no register in SLVT | first attempt: `make check-vt` | met |
 | Wire length between drivers | at most 150 um | first attempt: 6 routed nets over 150 um, longest 205.0 um (4 clock nets, 2 accumulate hops); flow of `6017bad` in the working folder: none, longest 149.5 um; release 1.0: 4 nets, 158.2 um | `make check-wire-length` | **missed** in the first attempt, in `signoff/pending` |
