@@ -111,8 +111,9 @@ protocol model (``make model``) or the layout run that covers the row, and says 
      - minor
      - The pin has a gate and a copy of the refusal state of its own, the pins stand side by side in the
        middle of the column, and the internal accept takes a second copy.
-     - The path's slack at SS with OCV at placement and after routing, with its levels and wire, in the run
-       record of release 1.1, and sign-off's setup check.
+     - The path's slack at SS with OCV: +4.3 ps at placement in the router's timing and +5.6 ps in
+       sign-off's timing checks on the layout of commit ``6017bad``, five levels between the port buffers
+       (run record "Row input to in_ready"). The release run of release 1.1 is still to judge it.
    * - DR-14
      - The second entry of the input register can no longer fill, because every accepted beat issues at
        the next edge.
