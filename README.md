@@ -61,7 +61,7 @@ is the release run of release 1.0, whose layout the sign-off figures describe un
 | Static IR drop | at most 3% per rail | M6 straps left out over the read pin bands on release 1.0's RTL: 1.28% on both rails; release 1.0: 1.05% / 1.10% | sign-off: ir (run record "M6 straps over the read pin bands") | met in both runs |
 | Coverage | 90% of lines and branches | 99.07% of lines (641 of 647), 98.30% of branches (231 of 235) | `signoff run --only lock,design,bench,coverage` on the RTL of `2e6b13e` | met |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 caught (2 set aside), 19 of 20 control (1 equivalent); the three survivors of release 1.0 | first attempt: sign-off's mutants check | met |
-| CI | about 30 minutes | 1,363 s from a clean clone of `079e75c` with an empty HOME, beside the first attempt's flow | `.ci/run` | met |
+| CI | about 30 minutes | 1,363 s from a clean clone of `079e75c` with an empty HOME, beside the first attempt's flow; 1,144 s at `8963748` | `.ci/run` | met |
 
 Open items are listed with their figures in `signoff/pending`. The block note (`doc/block_note.rst`)
 gives the Vt mix, wire length, latency and cells of the first attempt's layout.
