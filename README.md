@@ -50,7 +50,7 @@ is the release run of release 1.0, whose layout the sign-off figures describe un
 | Path from the row inputs to `in_ready` | within both row budgets, no exception | +5.6 ps at SS in sign-off's timing on the layout of `6017bad` (5 levels of logic, 91 ps, between the port buffers); +4.95 ps in the router's timing on the first attempt's layout | sign-off `--only slack,...` in the working folder (run record "Row input to in_ready") | met there; the release run will judge it |
 | Hold at FF, both modes | met | release 1.0: +8.5 ps; first attempt's flow: +8.5 ps at FF | sign-off: slack; flow check | met in release 1.0 |
 | SLVT share | at most 28% | 23.97% of 101,584 cells; no register in SLVT | first attempt: `make check-vt` | met |
-| Wire length between drivers | at most 150 um | first attempt: 6 routed nets over 150 um, longest 205.0 um (4 clock nets, 2 accumulate hops); flow of `6017bad` in the working folder: none, longest 149.5 um; release 1.0: 4 nets, 158.2 um | `make check-wire-length` | **missed** in the first attempt, in `signoff/pending` |
+| Wire length between drivers | at most 150 um | `make signoff` in a clean clone of `57391a5`, stopped after the own checks: none, longest 149.5 um; first attempt: 6 nets over 150 um, longest 205.0 um (4 clock nets, 2 accumulate hops); release 1.0: 4 nets, 158.2 um | `make check-wire-length` | met on the layout of `57391a5`; the row in `signoff/pending` is taken out |
 | Clock tree | SRAMs one buffer early | every SRAM clocked at least 39.1 ps before its registers at SS and 19.6 ps at FF | first attempt: `make check-clock` | met |
 | Outline and utilization | about 6:1, 56% | die 765.666 x 129.600 um (99,231 um2); core 763.51 x 127.44 um (5.99:1); 56.0% at synthesis, 61.2% placed | first attempt: `make check-floorplan` | met |
 | Die area (goal) | at most 99,500 um2 | 99,231 um2 | first attempt's final DEF | met |
@@ -63,7 +63,7 @@ is the release run of release 1.0, whose layout the sign-off figures describe un
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 caught (2 set aside), 19 of 20 control (1 equivalent); the three survivors of release 1.0 | first attempt: sign-off's mutants check | met |
 | CI | about 30 minutes | 1,363 s from a clean clone of `079e75c` with an empty HOME, beside the first attempt's flow; 1,144 s at `8963748` | `.ci/run` | met |
 
-Open items are listed with their figures in `signoff/pending`. The block note (`doc/block_note.rst`)
+Open items of sign-off are listed in `signoff/pending`, which is now empty. The block note (`doc/block_note.rst`)
 gives the Vt mix, wire length, latency and cells of the first attempt's layout.
 
 ### What changed from release 1.0
