@@ -68,10 +68,13 @@ views: $(VIEWS)
 	@python3 scripts/check_lef.py --lef $(VIEWS_DIR)/upc.lef --summary $(VIEWS_LEF_SUMMARY)
 
 # Figures for the integration notes
-# From a whole sign-off run, the abstract's summary and the scan chain record.
+# From a whole sign-off run, the abstract's summary, the scan chain record and
+# the timing models (the arcs from the row inputs to in_ready).
 NOTE_RUN ?= $(SIGNOFF_OUT)
 NOTE_SCAN_CHAINS ?= $(UPC_BUILD)/scan_chains.txt
+NOTE_LIBERTY ?= $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_DIR)/upc_$(corner).lib)
 
 .PHONY: note-figures
 note-figures:
-	python3 scripts/note_figures.py --run $(NOTE_RUN) --lef-summary $(VIEWS_LEF_SUMMARY) --scan-chains $(NOTE_SCAN_CHAINS)
+	python3 scripts/note_figures.py --run $(NOTE_RUN) --lef-summary $(VIEWS_LEF_SUMMARY) --scan-chains $(NOTE_SCAN_CHAINS) \
+	  $(addprefix --liberty ,$(NOTE_LIBERTY))

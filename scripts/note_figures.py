@@ -299,11 +299,106 @@ def scan_section(path):
               f"{min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
 
 
+def braced_block(text, start):
+    """Text from the brace at or after start to its matching brace."""
+    open_at = text.index("{", start)
+    depth = 0
+    for index in range(open_at, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[open_at + 1:index]
+    raise MissingSection("a Liberty group has no closing brace")
+
+
+def interpolate(axis, point, what):
+    """Index of the segment of axis that holds point, and the point's place in it."""
+    if len(axis) < 2 or not axis[0] <= point <= axis[-1]:
+        raise MissingSection(f"{what}: {point:g} lies outside its table ({axis[0]:g} to {axis[-1]:g})")
+    for index in range(len(axis) - 1):
+        if axis[index] <= point <= axis[index + 1]:
+            return index, (point - axis[index]) / (axis[index + 1] - axis[index])
+    raise MissingSection(f"{what}: the table's index does not rise")
+
+
+def table_value(slews, loads, values, slew, load, what):
+    """A two-dimensional Liberty table read at one point, linear between its points, as a timer reads it
+    (the model writer leaves out points that lie on a straight line)."""
+    row, row_part = interpolate(slews, slew, what)
+    column, column_part = interpolate(loads, load, what)
+    def at(r):
+        return values[r][column] + column_part * (values[r][column + 1] - values[r][column])
+    return at(row) + row_part * (at(row + 1) - at(row))
+
+
+ARC_SLEWS_PS = (10.0, 20.0)
+ARC_LOAD_FF = 5.76
+
+
+def arc_section(liberty_files):
+    """Combinational arcs to in_ready in each corner's timing model, at the
+    table points nearest the budgets' driver (10 and 20 ps of input slew) and
+    the 4 fF load (5.76 fF)."""
+    print("== arcs to in_ready")
+    for entry in liberty_files:
+        corner, _, path = entry.partition("=")
+        if not path:
+            raise MissingSection(f"--liberty {entry} is not CORNER=FILE")
+        text = read_text(path, f"{corner} timing model")
+        templates = {}
+        for match in re.finditer(r"lu_table_template\((\w+)\)", text):
+            body = braced_block(text, match.end())
+            indices = [[float(value) for value in found.split(",")]
+                       for found in re.findall(r'index_\d\("([^"]*)"\)', body)]
+            templates[match.group(1)] = indices
+        pin = re.search(r'pin\("in_ready"\)', text)
+        if not pin:
+            raise MissingSection(f"{path} has no pin in_ready")
+        body = braced_block(text, pin.end())
+        arcs = {}
+        position = 0
+        while True:
+            timing = body.find("timing()", position)
+            if timing < 0:
+                break
+            group = braced_block(body, timing)
+            position = body.index(group, timing) + len(group)
+            related = re.search(r'related_pin : "([^"]+)"', group)
+            kind = re.search(r"timing_type : (\w+)", group)
+            if not related or not kind or kind.group(1) != "combinational":
+                continue
+            delays = []
+            for table in ("cell_rise", "cell_fall"):
+                found = re.search(table + r"\((\w+)\)", group)
+                if not found or found.group(1) not in templates:
+                    raise MissingSection(f"{path}: arc from {related.group(1)} has no {table} table")
+                slews, loads = templates[found.group(1)][:2]
+                rows = re.findall(r'"([^"]*)"', braced_block(group, found.end()))
+                values = [[float(value) for value in row.split(",")] for row in rows]
+                if len(values) != len(slews) or any(len(row) != len(loads) for row in values):
+                    raise MissingSection(f"{path}: {table} of {related.group(1)} does not fit its template")
+                for slew in ARC_SLEWS_PS:
+                    delays.append(table_value(slews, loads, values, slew, ARC_LOAD_FF,
+                                              f"{path}: {table} of {related.group(1)}"))
+            arcs[related.group(1)] = (min(delays), max(delays))
+        if not arcs:
+            raise MissingSection(f"{path} has no combinational arc to in_ready")
+        for name, (low, high) in sorted(arcs.items()):
+            print(f"{corner} {name} -> in_ready: {low:.1f} to {high:.1f} ps")
+        worst = max(arcs.items(), key=lambda item: item[1][1])
+        print(f"{corner}: {len(arcs)} arcs, worst {worst[0]} {worst[1][1]:.1f} ps, "
+              f"at {'/'.join(f'{slew:g}' for slew in ARC_SLEWS_PS)} ps of input slew and {ARC_LOAD_FF} fF")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="sign-off run folder")
     parser.add_argument("--lef-summary", required=True, help="summary written by check_lef.py")
     parser.add_argument("--scan-chains", help="scan chain record of the layout")
+    parser.add_argument("--liberty", action="append", default=[],
+                        help="CORNER=FILE, a timing model of the views (repeat for each corner)")
     args = parser.parse_args()
 
     try:
@@ -317,6 +412,8 @@ def main():
         pin_section(args.lef_summary)
         if args.scan_chains:
             scan_section(args.scan_chains)
+        if args.liberty:
+            arc_section(args.liberty)
     except (MissingSection, ValueError, KeyError, IndexError) as error:
         print(f"note_figures: FAIL {error}")
         return 1
