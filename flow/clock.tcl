@@ -206,6 +206,63 @@ set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 clock_tree_synthesis -sink_clustering_size 16 -sink_clustering_max_diameter 30 {*}$hook_clock_tree_options
 report_cts -out_file $results/cts_report.txt
 
+# Leaf buffers in their registers' band
+# A bank's read registers, accumulate gates and write registers stand in
+# regions of the floorplan, and legalization keeps cells that are not members
+# out of a region. The builder's buffers join none, so a leaf buffer whose 16
+# registers filled a band went to the south strip, and later legalizations
+# moved it further: in release 1.1's release run four leaf buffers of banks 2
+# and 6 stood 102 to 127 um from their registers, and their 56 clock pins
+# reached 91.5 ps of slew at TT in sign-off (limit 60). A tree buffer whose
+# sinks all stand in one region joins it and goes to the middle of its sinks,
+# so that every later legalization keeps it there.
+proc sink_region {inst} {
+  set region ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst} continue
+    set sink_region [$sink getRegion]
+    if {$sink_region eq "NULL" || ($region ne "" && [$sink_region getName] ne [$region getName])} {
+      return ""
+    }
+    set region $sink_region
+  }
+  return $region
+}
+proc sink_middle {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {[tcl::mathfunc::min {*}$xs] / 2.0 + [tcl::mathfunc::max {*}$xs] / 2.0}] \
+    [expr {[tcl::mathfunc::min {*}$ys] / 2.0 + [tcl::mathfunc::max {*}$ys] / 2.0}]]
+}
+proc sink_offset {inst} {
+  global dbu
+  lassign [sink_middle $inst] x y
+  set box [$inst getBBox]
+  return [expr {(abs([$box xMin] / 2.0 + [$box xMax] / 2.0 - $x) + abs([$box yMin] / 2.0 + [$box yMax] / 2.0 - $y)) / $dbu}]
+}
+set band_leaves {}
+set band_worst 0.0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getRegion] ne "NULL"} continue
+  set region [sink_region $inst]
+  if {$region eq ""} continue
+  set band_worst [expr {max($band_worst, [sink_offset $inst])}]
+  $region addInst $inst
+  lassign [sink_middle $inst] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  lappend band_leaves $inst
+}
+puts [format "clock: %d leaf buffers joined their registers' region, the farthest was %.1f um away" \
+  [llength $band_leaves] $band_worst]
+
 # Hang the SRAMs
 # Each SRAM pair gets a buffer on its bank's tap, so the SRAMs are clocked
 # ahead of every flop that drives their inputs, the command and write
@@ -223,6 +280,11 @@ dict for {bank pair} $srams {
 
 # Legalize the tree
 detailed_placement
+set band_worst 0.0
+foreach inst $band_leaves {
+  set band_worst [expr {max($band_worst, [sink_offset $inst])}]
+}
+puts [format "clock: legalized, the farthest of those leaf buffers stands %.1f um from the middle of its sinks" $band_worst]
 
 # Timing after the tree
 # The port budgets count from the mean clock arrival at the registers, which
