@@ -5,15 +5,12 @@ The requirements ask for a short note on the threshold voltage mix, the wire len
 throughput of ``upc``. This note gives those, the latency from acceptance to write-back, power and IR drop,
 and the cells of the final layout by kind.
 
-The figures of the threshold voltage mix, the wire length and the cells come from the first release
-attempt of release 1.1: ``make signoff`` in a clean clone of commit ``079e75c`` with ``build/`` linked to
-an empty folder, which built every stage from synthesis to GDS and ran the project's own checks on the
-final layout (run record "Release 1.1, first attempt"). That attempt missed setup at SS, so release 1.1 is
-not made yet. The latency figures come from ``make check-latency`` on the RTL of release 1.1, which that
-run repeated at 16 lanes with the same result. The throughput, power and IR drop figures are still those
-of release 1.0's release run (commit ``414d24f``, run record "Release 1.0"), whose layout is the released
-one. "Sign-off" below means that run's sign-off folder. Figures on paths through an SRAM rest on the
-macro's typical-only timing and power views and are estimates.
+The figures come from the second attempt at release 1.1: ``make signoff`` in a clean clone of commit
+``9107559`` with ``build/`` linked to an empty folder, which built every stage from synthesis to GDS, ran
+sign-off whole with ``--record`` and ran the project's own checks on the same final layout (run record
+"Release 1.1, second attempt"). Sign-off failed that layout on one check, the clock pin slew at TT, so it
+is not a release. "Sign-off" below means that run's sign-off folder. Figures on paths through an SRAM rest
+on the macro's typical-only timing and power views and are estimates.
 
 Threshold voltage mix
 ---------------------
@@ -21,7 +18,7 @@ Threshold voltage mix
 The specification allows at most 28% of the cells in SLVT. The own check ``make check-vt`` counts the
 standard cells of the final DEF by their library, with taps, fillers and decaps left out.
 
-.. list-table:: Vt mix of the final layout (own check, first attempt of release 1.1)
+.. list-table:: Vt mix of the final layout (own check, second attempt at release 1.1)
    :header-rows: 1
 
    * - Flavor
@@ -30,27 +27,27 @@ standard cells of the final DEF by their library, with taps, fillers and decaps 
      - Registers
      - Share of registers
    * - RVT
-     - 53,719
-     - 52.88%
-     - 15,376
-     - 88.13%
+     - 52,024
+     - 53.58%
+     - 15,543
+     - 89.09%
    * - LVT
-     - 23,511
-     - 23.14%
-     - 2,071
-     - 11.87%
+     - 21,781
+     - 22.43%
+     - 1,904
+     - 10.91%
    * - SLVT
-     - 24,354
-     - 23.97%
+     - 23,286
+     - 23.98%
      - 0
      - 0.00%
    * - Total
-     - 101,584
+     - 97,091
      -
      - 17,447
      -
 
-SLVT is 23.97% of the cells against the limit of 28%, and 17.79% of their area. Synthesis maps with all
+SLVT is 23.98% of the cells against the limit of 28%, and 17.15% of their area. Synthesis maps with all
 three flavors, the flow's timing repair picks SLVT where a path needs it, and the ECO's recovery swaps SLVT
 cells with more than 100 ps of setup slack to LVT until the share is under 24%. The cells of the path
 from the row inputs to ``in_ready``, which the flow keeps once placed, are left as they are. No register is SLVT: synthesis maps the
@@ -67,31 +64,29 @@ so a net with a long trunk and short branches is judged by its farthest load. Cl
 the rest. A load that no wire of its net touches is measured to the nearest point of the net's wires plus
 the gap, and listed.
 
-.. list-table:: Wire length (own check, first attempt of release 1.1)
+.. list-table:: Wire length (own check, second attempt at release 1.1)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Nets measured
-     - 104,861 signal nets and 1,726 clock nets (129 without a load)
+     - 100,368 signal nets and 1,726 clock nets (129 without a load)
    * - Nets over 150 um
-     - 6, of them 4 clock nets
+     - 0
    * - Longest
-     - 205.0 um (``clknet_2_0__f_u_bank5__1552_``), then 174.8, 161.6, 161.5, 156.9 and 151.2 um
+     - 149.5 um (``wire_cut4_output``, a net that the ECO cut), then 149.2, 148.1, 147.9 and 147.6 um; no
+       clock net among the ten longest
    * - Verdict
-     - FAIL, listed in ``signoff/pending``
+     - PASS
 
-The target is missed by six nets. Two are accumulate read hops from bank 2 to bank 3 (161.5 and 156.9
-um), of the kind that release 1.0 missed by four. The flow now leaves the M6 straps out over the SRAMs'
-read pin bands, which gives these hops the tracks that the straps took and brought release 1.0's RTL to one
-net of 151.2 um (run record "M6 straps over the read pin bands"), and the ECO cuts every routed signal net
-over 150 um where a cell can stand. The other four are clock nets of the trees below the write gates of
-banks 3 and 5 and the read gate of bank 2, whose level and leaf buffers stand in the south strip, up to
-140 um from the registers that they clock. The ECO's cuts do not touch clock nets, and a repair of long
-clock nets in the tree stage was tried and taken out, because its buffers unbalanced the tree (-120 ps of
-setup after the tree). Release 1.0 had no clock net over the limit. The flow of commit ``6017bad``, which
-fixes the first attempt's setup misses, built in the working folder from the tree on, left no routed net
-over 150 um (longest 149.5 um); the release run of that commit will measure it again.
+The target is met, at the fourth attempt at its cause. Release 1.0 left four accumulate read hops over 150
+um (longest 158.2 um), and the first release attempt of release 1.1 six nets (longest 205.0 um, four of
+them clock nets whose tree buffers stood in the south strip up to 140 um from their registers). The flow
+now leaves the M6 straps out over the SRAMs' read pin bands, which gives the accumulate hops the tracks
+that the straps took (run record "M6 straps over the read pin bands"), and the ECO cut six routed signal
+nets of 150.4 to 154.4 um where a cell could stand. The margin is small: the ten longest nets lie between
+142.8 and 149.5 um. Nothing in the flow keeps a clock tree's buffers near their registers, so the clock
+nets of the first attempt show that another layout can break the limit again.
 
 Throughput
 ----------
@@ -100,7 +95,7 @@ Sign-off's bench runs the RTL on the long workload, in which each token of 128-t
 two experts while the drain of the previous tile runs beside the fill, and on a workload with one expert
 per token, where fill and drain take the same time. It reports accepted beats per cycle over each run.
 
-.. list-table:: Throughput (sign-off's bench, release run of release 1.0)
+.. list-table:: Throughput (sign-off's bench, second attempt at release 1.1)
    :header-rows: 1
 
    * - Workload
@@ -127,8 +122,9 @@ cycles after its acceptance: 9 at 16 lanes and 10 at 8 lanes (UPC engine interfa
 run, and the own check ``make check-latency`` judges every accepted beat against the specification's 10
 cycles, with no class of beat left out.
 
-All 30,379 beats of the ten runs were written exactly 9 cycles after acceptance at 16 lanes and exactly 10
-at 8 lanes, so the check passes at both lane counts. A cycle can be refused for more than one cause, so
+All 30,379 beats of the ten runs were written exactly 9 cycles after acceptance at 16 lanes (in the second
+attempt at release 1.1) and exactly 10 at 8 lanes (``make check-latency LATENCY_LANES=8`` on the same RTL, frozen at commit
+``73dc268``), so the check passes at both lane counts. A cycle can be refused for more than one cause, so
 the causes can add up to more than the total. The check was also seen to fail on a copy of the RTL with
 a forced one-cycle hold after acceptance (10 cycles, not 9); the runs' lines are kept in
 ``runs/excerpts/latency_check_1_1.txt``.
@@ -191,7 +187,7 @@ Power and IR drop
 Sign-off estimates power at TT (0.7 V) from the activity of the long workload in functional mode, and
 the static IR drop of each rail with the supplies ideal at the block's M9 pins.
 
-.. list-table:: Power at TT on the long workload (sign-off, release run of release 1.0)
+.. list-table:: Power at TT on the long workload (sign-off, second attempt at release 1.1)
    :header-rows: 1
 
    * - Group
@@ -199,29 +195,31 @@ the static IR drop of each rail with the supplies ideal at the block's M9 pins.
    * - SRAMs (estimate)
      - 133.1
    * - Combinational logic
-     - 30.5
+     - 33.2
    * - Registers
-     - 16.4
+     - 17.2
    * - Clock trees
-     - 8.5
-   * - Total (8.80 us of the long workload, 1,659 nJ)
-     - 188.6
+     - 8.4
+   * - Total (8.80 us of the long workload, 1,689 nJ)
+     - 192.0
    * - of which leakage
      - 2.4
 
-.. list-table:: Static IR drop at TT (sign-off, release run of release 1.0)
+.. list-table:: Static IR drop at TT (sign-off, second attempt at release 1.1)
    :header-rows: 1
 
    * - Rail
      - Worst drop
      - Limit
    * - ``VDD``
-     - 1.05% (7.34 mV), average 1.68 mV
+     - 1.81% (12.6 mV), at the row input's port buffers on the north edge
      - 3%
    * - ``VSS``
-     - 1.10% (7.71 mV), average 1.69 mV
+     - 2.10% (14.7 mV), at the same place
      - 3%
 
+Release 1.0's release run gave 188.6 mW and 1.05% and 1.10%. The drop is now highest at the port buffers
+of the row input in the middle of the north edge, which was not looked into further.
 The SRAMs' share rests only on what the macro's Liberty and the sign-off configuration state, so the total
 and the drop are estimates. Glitch power is left out, because the activity comes from a run without cell
 delays.
@@ -232,48 +230,48 @@ Cells by kind
 ``make cell-kinds`` sorts the cells of the final DEF by kind, from their names and masters and the
 synthesized netlist (run record "Closure", where the rules and the hold buffers by endpoint are given).
 
-.. list-table:: Cells of the final layout (first attempt of release 1.1)
+.. list-table:: Cells of the final layout (second attempt at release 1.1)
    :header-rows: 1
 
    * - Kind
      - Cells
      - Area, um2
    * - Synthesized logic
-     - 46,031
-     - 4,409.6
+     - 44,351
+     - 4,254.4
    * - Registers (flops, scan flops)
      - 17,447
-     - 6,511.6
+     - 6,512.9
    * - Clock tree buffers and clock gates
      - 1,725
      - 336.8
    * - Clock gate enable buffers
-     - 192
-     - 35.8
+     - 196
+     - 36.1
    * - Port buffers
      - 699
-     - 55.0
+     - 54.7
    * - Branch buffers of the refusal's inputs
      - 11
      - 1.0
    * - Wire length repeaters
-     - 2,104
-     - 211.3
+     - 2,355
+     - 248.4
    * - Slew and load repeaters
-     - 1,484
-     - 142.6
+     - 1,728
+     - 178.7
    * - Timing-driven placement buffers
-     - 11,112
-     - 1,034.8
+     - 10,961
+     - 994.5
    * - Setup repair buffers and rebuilt logic
-     - 8,593
-     - 847.7
+     - 7,325
+     - 771.8
    * - Hold buffers
-     - 12,186
-     - 1,027.8
+     - 10,293
+     - 866.6
    * - Standard cells without taps
-     - 101,584
-     - 14,614.0
+     - 97,091
+     - 14,256.1
    * - Taps and end caps
      - 8,725
      - 254.4
@@ -282,5 +280,8 @@ synthesized netlist (run record "Closure", where the rules and the hold buffers 
      - 44,688.0
 
 The branch buffers are the cells that the kinds script leaves unclassified (11 cells). Fillers and decaps
-(1,209,141 cells, 34,881.0 um2) are counted apart. The plan expected about 80,000
-placed cells; the plan's section "RTL freeze" gives the reasons for the difference.
+(1,221,588 cells, 35,238.9 um2) are counted apart. Of the hold buffers, 5,424 pad scan inputs and 4,226
+register data inputs; 27 stand on SRAM inputs. The plan expected about 80,000 placed cells; the plan's
+section "RTL freeze" gives the reasons for the difference. The table in full, with the synthesized cells
+by what the flow did to them and the hold buffers by endpoint, is kept in the excerpts folder of the run
+records (``cell_kinds_release_1_1_second_attempt.txt``).

@@ -180,24 +180,31 @@ From release 1.1 on, ``in_valid``, ``in_token`` and ``in_chunk`` also reach ``in
 through the refusal of the offered beat (UPC engine interface document, section "Row input"). The path
 lies between the two row budgets, so the block has 847 - 340 - 340 - 25 = 142 ps for it, and the tile must
 not make ``in_valid`` or the header depend on ``in_ready`` in the same cycle. The Liberty models carry the
-arcs from these eleven inputs to ``in_ready``. In the views written from the final layout of release
-1.1's first attempt (commit ``079e75c``), at an input slew of 10 to 20 ps and a load of 5.76 fF (the
-table points nearest the budgets' driver and the 4 fF load), they read:
+arcs from these eleven inputs to ``in_ready``. In the views written from the final layout of the second
+attempt at release 1.1 (commit ``9107559``, which sign-off failed on the clock pin slew at TT only), read
+at 10 and 20 ps of input slew and a load of 5.76 fF (the table points nearest the budgets' driver and the
+4 fF load) by the arc reader of ``make note-figures``, called on its own because the rest of that target
+stops on the failed clocks check, they are:
 
-.. list-table:: Arcs to ``in_ready`` in the Liberty models (views of the first attempt of release 1.1)
+.. list-table:: Arcs to ``in_ready`` in the Liberty models (views of the second attempt at release 1.1)
    :header-rows: 1
 
    * - From
      - SS
      - FF
-   * - ``in_token``, ``in_chunk`` (worst arc, ``in_token[1]`` rising)
-     - 126.4 ps
-     - 73.8 ps
+   * - ``in_token`` (worst arc, ``in_token[2]``)
+     - 112.0 to 126.2 ps
+     - 66.0 to 75.5 ps
+   * - ``in_chunk``
+     - 113.8 to 120.5 ps
+     - 67.1 to 71.8 ps
    * - ``in_valid``
-     - 55.6 to 76.1 ps
-     - 33.2 to 47.4 ps
+     - 71.2 to 79.6 ps
+     - 42.6 to 47.7 ps
 
-These figures will be taken again from the views of the release run of release 1.1.
+Each range runs over the rising and falling output, both slews and every input of the group. Sign-off
+timed the same path in that layout, between the two row budgets, at +5.6 ps at SS (run record "Release
+1.1, second attempt", section "Slack").
 
 Hold across the boundary
 ------------------------

@@ -313,3 +313,22 @@ cell area with taps and macros.
      - 0
      - not read
      - Row input to in_ready
+   * - Release 1.1, second attempt (commit ``9107559``, clean clone): sign-off failed the clock pin slew at
+       TT only (91.5 ps at 56 pins)
+     - sign-off
+     - +5.6 ps (sign-off)
+     - 0
+     - +6.4 ps (sign-off)
+     - 0
+     - 0
+     - 59,198 um2
+     - Release 1.1, second attempt
+   * - The same with the leaf clock buffers in their registers' regions (working folder, from the tree on)
+     - ECO and final
+     - +3.50 ps
+     - 0
+     - +9.85 ps
+     - 0
+     - 0
+     - 58,876 um2
+     - Release 1.1, second attempt

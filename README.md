@@ -3,68 +3,63 @@
 `upc` is the un-permute and combine engine of an accelerator tile. It takes the expert array's output
 rows in expert order, scales each row by its BF16 gate weight, adds it into its token's FP32 accumulator
 in one of sixteen SRAMs, and sends each finished tile of 128 tokens to the vector unit in token order,
-rounded to BF16. It is one flat hard macro on ASAP7, 767.448 by 129.600 um in release 1.0, built for 847 ps at the SS
-corner, with an APB register block on its own 10 ns clock.
+rounded to BF16. It is one flat hard macro on ASAP7, 765.666 by 129.600 um in the layouts of release 1.1, built for 847 ps
+at the SS corner, with an APB register block on its own 10 ns clock.
 
-![Final layout of release 1.0](doc/images/upc_routed.png)
+![Final layout of the second attempt at release 1.1](doc/images/upc_routed.png)
 
-The picture is the final layout of release 1.0 (its release run, run record "Release 1.0"), supply nets hidden, drawn by
-`make readme-image` from that run's final DEF: the sixteen SRAMs (light rectangles) stand in one row,
-5.4 um north of the middle, as eight facing pairs under the signal wires on M5 to M7; each bank's
-registers fill the channel between its pair, with the read registers and accumulate gates in bands beside
-the read pins and the drain chain's gates in the south strip under the channel; the center column holds
-the multipliers, adders and output buffer, with the row input on the north edge and the output on the
-south.
+The picture is the final layout of the second attempt at release 1.1 (run record "Release 1.1, second
+attempt"), supply nets hidden, drawn by `make readme-image` from that run's final DEF: the sixteen SRAMs (light rectangles) stand
+in one row, 5.4 um north of the middle, as eight facing pairs under the signal wires on M5 to M7; each
+bank's registers fill the channel between its pair, with the read registers and accumulate gates in bands
+beside the read pins and the drain chain's gates in the south strip under the channel; the center column
+holds the multipliers, adders and output buffer, with the row input and the refusal logic on the north edge
+and the output on the south.
 
 ## Status
 
 **Not signed off, and release 1.1 is not made yet.** Release 1.0 (commit `414d24f`) is still the
-released layout; its sign-off run passed and its figures are in the run record "Release 1.0". Two of the
-project's own checks failed on it: the latency from acceptance (beats held inside the engine took up to 17
-cycles, and up to 429 waiting for a token's release, against the specification's 10) and the wire length.
+released layout; its own latency and wire length checks failed.
 
-Main now carries the RTL and flow of release 1.1. The engine refuses a beat at the row input instead of
-holding it, so every accepted beat is written exactly 9 cycles after acceptance (10 at 8 lanes), and the
-latency check passes. This makes a combinational path from `in_valid`, `in_token` and `in_chunk` to
-`in_ready`, timed within the two 340 ps row budgets with no exception. The first release attempt built
-commit `079e75c` from a clean clone (run record "Release 1.1, first attempt"): every own check but wire
-length passed, and CI passed, but sign-off's setup check at SS found three paths from the row inputs into
-the registers beside the pins 2.2 to 17.0 ps short. The flow had restated the late input budgets in a way
-that made those paths easier for the router than for sign-off. Commit `6017bad` keeps the inputs' budgets as
-written and restates only `in_ready`'s. Its flow, built in the working folder from the tree on, ends with
-setup +4.48 ps at SS and hold +8.99 ps at FF in the router's timing, and no routed net over 150 um
-(longest 149.5 um). Sign-off's timing checks on that layout, run alone in the working folder, passed:
-setup +5.6 ps at SS, on the path from `in_token[1]` to `in_ready`, and hold +6.4 ps at FF (run record "Row
-input to in_ready"). The next step is the release run of that commit.
+The second attempt at release 1.1, `make signoff` in a clean clone of commit `9107559` (run record
+"Release 1.1, second attempt"), passed every own check, wire length and latency included, and 27 of
+sign-off's checks, but sign-off failed one: the clock pin slew at TT, 91.5 ps at 56 of 17,447 register
+clock pins against 60 ps. The pins hang on four leaf buffers of the gated trees of banks 2 and 6, which
+legalization had pushed out of their registers' band into the south strip, up to 127 um away. The flow now
+makes such a buffer a member of its registers' region, so that it stays beside them. The third attempt
+is the next step.
 
-Every figure in the table names its run. "First attempt" is `make signoff` in a clean clone of commit
-`079e75c` with `build/` linked to an empty folder (run record "Release 1.1, first attempt"); "release 1.0"
-is the release run of release 1.0, whose layout the sign-off figures describe until release 1.1 is made.
+Every figure in the table comes from the second attempt at release 1.1, `make signoff` in a clean clone of
+commit `9107559` with `build/` linked to an empty folder (run record "Release 1.1, second attempt"), unless
+the row names another run.
 
 | Target | Specification | Measured | Run and source | State |
 |---|---|---|---|---|
-| Accept-to-write latency | at most 10 cycles | every one of 30,379 beats of the ten bench runs written exactly 9 cycles after acceptance (exactly 10 at 8 lanes) | first attempt: `make check-latency` | **met** |
-| Throughput, long workload | 1 beat per cycle | 1.0000 (one expert per token: 1.0000) | bench on the RTL of `73dc268` (`make sim`) | met on RTL |
-| Main clock at SS, with OCV | 847 ps | first attempt: worst setup -17.0 ps at SS (`in_token[1]` to `u_in.token_limit[2]`); layout of `6017bad`: +5.6 ps (+43.1 at TT, +62.7 at FF); release 1.0: +14.2 ps | sign-off: slack | **missed** in the first attempt, met on `6017bad` in the working folder |
-| Hold at FF, both modes, on `6017bad` | met | +6.4 ps at FF in func and in shift; +18.8 ps at SS, +15.5 ps at TT | sign-off `--only slack,...` in the working folder | met there |
-| Path from the row inputs to `in_ready` | within both row budgets, no exception | +5.6 ps at SS in sign-off's timing on the layout of `6017bad` (5 levels of logic, 91 ps, between the port buffers); +4.95 ps in the router's timing on the first attempt's layout | sign-off `--only slack,...` in the working folder (run record "Row input to in_ready") | met there; the release run will judge it |
-| Hold at FF, both modes | met | release 1.0: +8.5 ps; first attempt's flow: +8.5 ps at FF | sign-off: slack; flow check | met in release 1.0 |
-| SLVT share | at most 28% | 23.97% of 101,584 cells; no register in SLVT | first attempt: `make check-vt` | met |
-| Wire length between drivers | at most 150 um | `make signoff` in a clean clone of `57391a5`, stopped after the own checks: none, longest 149.5 um; first attempt: 6 nets over 150 um, longest 205.0 um (4 clock nets, 2 accumulate hops); release 1.0: 4 nets, 158.2 um | `make check-wire-length` | met on the layout of `57391a5`; the row in `signoff/pending` is taken out |
-| Clock tree | SRAMs one buffer early | every SRAM clocked at least 39.1 ps before its registers at SS and 19.6 ps at FF | first attempt: `make check-clock` | met |
-| Outline and utilization | about 6:1, 56% | die 765.666 x 129.600 um (99,231 um2); core 763.51 x 127.44 um (5.99:1); 56.0% at synthesis, 61.2% placed | first attempt: `make check-floorplan` | met |
-| Die area (goal) | at most 99,500 um2 | 99,231 um2 | first attempt's final DEF | met |
-| Cells | about 80,000 placed | 68,526 synthesized; 101,584 standard cells without taps in the final layout (110,325 with taps, end caps and SRAMs) | first attempt: `make cell-kinds` | 27% over the plan's first estimate, planned size corrected in the plan |
-| Equivalence of the last netlist | proved | `final.v` equal to `synth.v`, and `synth.v` to the RTL (exit 0 in both jobs) | first attempt: `make equiv` | met |
-| Scan | chains shift | 32 chains shift 17,422 flops, lengths 78 to 603 | first attempt: `make check-scan` | met |
-| Four-state start | no unknown outputs, `in_ready` known with an unknown idle header | no unknown control output after reset, no unknown output after its first transfer | first attempt: `make check-four-state` | met |
-| Static IR drop | at most 3% per rail | M6 straps left out over the read pin bands on release 1.0's RTL: 1.28% on both rails; release 1.0: 1.05% / 1.10% | sign-off: ir (run record "M6 straps over the read pin bands") | met in both runs |
-| Coverage | 90% of lines and branches | 99.07% of lines (641 of 647), 98.30% of branches (231 of 235) | `signoff run --only lock,design,bench,coverage` on the RTL of `2e6b13e` | met |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 caught (2 set aside), 19 of 20 control (1 equivalent); the three survivors of release 1.0 | first attempt: sign-off's mutants check | met |
+| Accept-to-write latency | at most 10 cycles | every one of 30,379 beats of the ten bench runs written exactly 9 cycles after acceptance (exactly 10 at 8 lanes, by `make check-latency LATENCY_LANES=8` on the same RTL) | `make check-latency` | met |
+| Throughput, long workload | 1 beat per cycle | 1.0 on the long workload and with one expert per token | sign-off: bench | met |
+| Main clock at SS, with OCV | 847 ps | worst setup +5.6 ps at SS (+43.1 at TT, +62.7 at FF), on the path from `in_token[1]` to `in_ready` | sign-off: slack | met |
+| Hold, both modes, every corner | met | worst hold +6.4 ps at FF in func and in shift, +18.8 ps at SS, +15.5 ps at TT | sign-off: slack | met |
+| Path from the row inputs to `in_ready` | within both row budgets, no exception | +5.6 ps at SS in sign-off; +4.3 ps at placement; XNOR2, NOR2, AND4, AOI21, AO31 between the port buffers | sign-off: slack; placement report of the flow | met |
+| SLVT share | at most 28% | 23.98% of 97,091 cells; no register in SLVT | `make check-vt` | met |
+| Wire length between drivers | at most 150 um | no net over 150 um; longest 149.5 um (release 1.0: 4 nets, 158.2 um) | `make check-wire-length` | met |
+| Clock pin slew at TT | at most 60 ps | 91.5 ps at 56 of 17,447 register clock pins (banks 2 and 6) | sign-off: clocks | **missed**; the flow is fixed for the third attempt |
+| Clock tree | SRAMs one buffer early | every SRAM clocked at least 37.6 ps before its registers at SS and 18.1 ps at FF | `make check-clock` | met |
+| Outline and utilization | about 6:1, 56% | die 765.666 x 129.600 um (99,231 um2); core 763.51 x 127.44 um (5.99:1); 56.0% at synthesis, 60.8% placed | `make check-floorplan` | met |
+| Die area (goal) | at most 99,500 um2 | 99,231 um2 | sign-off: goals | met |
+| Cells | about 80,000 placed | 68,526 synthesized; 97,091 standard cells without taps in the final layout (105,832 with taps, end caps and SRAMs) | `make cell-kinds` | 21% over the plan's first estimate, planned size corrected in the plan |
+| Equivalence of the last netlist | proved | `final.v` equal to `synth.v`, and `synth.v` to the RTL (exit 0 in both jobs) | `make equiv` | met |
+| Scan | chains shift | 32 chains shift 17,422 flops, lengths 78 to 603 | `make check-scan` | met |
+| Four-state start | no unknown outputs, `in_ready` known with an unknown idle header | no unknown control output after reset, no unknown output after its first transfer | `make check-four-state` | met |
+| Static IR drop | at most 3% per rail | 1.81% on `VDD`, 2.10% on `VSS` | sign-off: ir | met |
+| Power at TT, long workload | reported | 192.0 mW (SRAMs 133.1 mW, an estimate) | sign-off: power | reported |
+| Coverage | 90% of lines and branches | sign-off's coverage check passed; 99.07% of lines (641 of 647), 98.30% of branches (231 of 235) on the RTL of `2e6b13e` | sign-off: coverage | met |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30 caught (2 set aside), 19 of 20 control (1 equivalent); the three survivors of release 1.0 | sign-off: mutants | met |
 | CI | about 30 minutes | 1,363 s from a clean clone of `079e75c` with an empty HOME, beside the first attempt's flow; 1,144 s at `8963748` | `.ci/run` | met |
 
-Open items of sign-off are listed in `signoff/pending`, which is now empty. The block note (`doc/block_note.rst`)
-gives the Vt mix, wire length, latency and cells of the first attempt's layout.
+`signoff/pending` is empty: the clock slew miss is not listed there, since it is fixed in the flow and the
+third attempt judges it. The block note (`doc/block_note.rst`) gives the Vt mix, wire length,
+throughput, latency, power, IR drop and cells of this layout, and the integration notes the ports, budgets,
+clocks and views.
 
 ### What changed from release 1.0
 
@@ -94,25 +89,23 @@ document's section "RTL freeze" gives the outline that release 1.0's RTL gave.
 
 Found by reasoning, by probes or by the runs, and not yet answered:
 
-- Release 1.1 is not made: its first attempt missed setup at SS by up to 17.0 ps on paths from the row
-  inputs into the registers beside the pins, and the fix has been run through the flow only, not through
-  sign-off.
-- The path from the row inputs to `in_ready` has only a few ps of slack at SS (+4.95 ps in the router's
-  timing on the first attempt's final layout), and its cells are kept from placement on, so later repair
-  cannot win more there.
-- 6 routed nets ran over 150 um between drivers in the first attempt's layout (longest 205.0 um). Four were
-  clock nets of the trees under the write gates of banks 3 and 5 and the read gate of bank 2, whose
-  buffers stood in the south strip up to 140 um from their registers, which release 1.0 never had. The
-  flow of `6017bad` left none in the working folder, but nothing in it keeps a tree's buffers near their
-  registers, and a repair of long clock nets in the tree stage unbalanced the tree and was taken out.
-- OpenROAD's detailed route check of the written DEFs leaves 22 end-of-line keep-outs on the first
+- The path from the row inputs to `in_ready` is the block's worst setup path, with +5.6 ps at SS in
+  sign-off's timing (+4.3 ps at placement in the router's), and its cells are kept from placement on, so
+  later repair cannot win more there.
+- The wire length limit is met with little room: the ten longest nets lie between 142.8 and 149.5 um. The
+  first release attempt left four clock nets over the limit, whose tree buffers stood in the south strip up
+  to 140 um from their registers; nothing in the flow keeps a tree's buffers near their registers, and a
+  repair of long clock nets in the tree stage unbalanced the tree and was taken out.
+- OpenROAD's detailed route check of the written DEFs left 22 end-of-line keep-outs on the first
   attempt's `final.def` that lie 0.25 nm inside the LEF's rule, which the router reads on its 1 nm grid,
-  and 13 markers that the judgement on merged metal does not read. The router's own check finds none.
-- 5,730 hold buffers pad scan inputs in the first attempt's layout, because the chains are stitched by
-  location before the clock tree exists. Stitching along the tree's leaves was not tried.
+  and 13 markers that the judgement on merged metal does not read. The router's own check finds none, on
+  the release layout too.
+- 5,424 hold buffers pad scan inputs in the release layout, because the chains are stitched by location
+  before the clock tree exists. Stitching along the tree's leaves was not tried.
 - The router's timer derates the reference register's arrival differently from sign-off's at output
   ports; the flow restates `in_ready`'s budgets for it, and the other output ports keep the router's
-  stricter reading.
+  stricter reading. The views' sessions do not restate them, so their printed worst slack is `in_ready`'s
+  in the router's reading (-61.5 ps setup at SS, -27.5 ps hold at FF), not a miss in sign-off's.
 - Sign-off's bench checks the token refusal only from the words taken at the output; the exact check is
   in the latency probe, which sign-off does not run. The probe reaches `u_bankN.op` beside the names that
   the RTL offers it.
