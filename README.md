@@ -26,8 +26,11 @@ The second attempt at release 1.1, `make signoff` in a clean clone of commit `91
 sign-off's checks, but sign-off failed one: the clock pin slew at TT, 91.5 ps at 56 of 17,447 register
 clock pins against 60 ps. The pins hang on four leaf buffers of the gated trees of banks 2 and 6, which
 legalization had pushed out of their registers' band into the south strip, up to 127 um away. The flow now
-makes such a buffer a member of its registers' region, so that it stays beside them. The third attempt
-is the next step.
+makes such a buffer a member of its registers' region, so that it stays beside them. The third attempt, `make signoff` in a clean clone of commit `c1e1220`, is
+running: its own checks all passed (wire length longest 149.1 um, SLVT 23.99%, latency 9 cycles for every
+beat), and in sign-off's release run on the same build every check that has ended so far passed, slack among
+them (setup +2.9 ps at SS and hold +9.6 ps at FF in the recorded run's timing reports); the clocks,
+constraint audits, routing and IR checks have not ended yet.
 
 Every figure in the table comes from the second attempt at release 1.1, `make signoff` in a clean clone of
 commit `9107559` with `build/` linked to an empty folder (run record "Release 1.1, second attempt"), unless
@@ -54,7 +57,7 @@ the row names another run.
 | Power at TT, long workload | reported | 192.0 mW (SRAMs 133.1 mW, an estimate) | sign-off: power | reported |
 | Coverage | 90% of lines and branches | sign-off's coverage check passed; 99.07% of lines (641 of 647), 98.30% of branches (231 of 235) on the RTL of `2e6b13e` | sign-off: coverage | met |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 caught (2 set aside), 19 of 20 control (1 equivalent); the three survivors of release 1.0 | sign-off: mutants | met |
-| CI | about 30 minutes | 1,363 s from a clean clone of `079e75c` with an empty HOME, beside the first attempt's flow; 1,144 s at `8963748` | `.ci/run` | met |
+| CI | about 30 minutes | 812 s from a clean clone of `c1e1220` with an empty HOME | `.ci/run` | met |
 
 `signoff/pending` is empty: the clock slew miss is not listed there, since it is fixed in the flow and the
 third attempt judges it. The block note (`doc/block_note.rst`) gives the Vt mix, wire length,
@@ -76,6 +79,10 @@ clocks and views.
   record "M6 straps over the read pin bands").
 - **The router's check against OpenROAD's detailed route check**: `make drc-check` and
   `make drc-check-def` (run record "Router check against OpenROAD's detailed route check").
+- **Leaf clock buffers in their registers' regions.** A tree buffer whose registers all stand in one band
+  of the floorplan joins that region, so that legalization keeps it beside them; the second release attempt
+  failed sign-off's clock pin slew at TT because four such buffers stood up to 127 um away (run record
+  "Release 1.1, second attempt").
 - CI runs the latency check beside the function checks.
 
 ### RTL freeze
@@ -155,27 +162,28 @@ run). CI also leaves out the channel usage report of placement (`LAYOUT_REPORTS=
 placed database is written, and gives sign-off 4 cores beside the 8 of the layout. The layout is the same as
 in any other build.
 
-In a fresh clone of commit `079e75c` with an empty HOME, `.ci/run` passed in 1,363 s (22.7 minutes) on 15
-cores, while the first release attempt of release 1.1 built its layout beside it at 8 threads. Its flow
-check read the same slack as that build's in every line. Each step's wall time, in seconds from the start
-of CI:
+In a fresh clone of commit `c1e1220` with an empty HOME, `.ci/run` passed in 812 s (13.5 minutes) on 15
+cores, beside the two sign-off runs of the third attempt at release 1.1 on the same commit. Its flow check
+read the same slack as that run's final reports (+3.5 ps setup and +23.2 ps hold at SS, +190.0 ps and +9.9
+ps at FF). Each step's wall time, in seconds from
+the start of CI:
 
 | Step | Start | Wall time |
 |---|---|---|
 | latency check at 16 lanes (`latency`) | 0 | 12 |
-| synthesis (`synth`) | 0 | 42 |
-| floorplan | 42 | 10 |
-| proof of `synth.v` against the RTL (`equiv-synth`) | 42 | 39 |
-| placement | 52 | 160 |
-| floorplan and scan check (`check-floorplan`) | 212 | 11 |
-| clock tree | 212 | 198 |
-| sign-off's function checks (`function`) | 0 | 423 |
-| early sign-off (`signoff-early`) | 423 | 331 |
-| routing | 410 | 598 |
-| ECO | 1,008 | 175 |
-| ECO netlist | 1,183 | 2 |
-| routed design's check (`flow-ci`) | 1,183 | 25 |
-| proof of the ECO's netlist (`equiv-layout`) | 1,185 | 178 |
+| synthesis (`synth`) | 0 | 47 |
+| floorplan | 47 | 7 |
+| proof of `synth.v` against the RTL (`equiv-synth`) | 47 | 34 |
+| placement | 54 | 92 |
+| floorplan and scan check (`check-floorplan`) | 146 | 11 |
+| clock tree | 146 | 87 |
+| sign-off's function checks (`function`) | 0 | 368 |
+| routing | 233 | 328 |
+| early sign-off (`signoff-early`) | 368 | 241 |
+| ECO | 561 | 129 |
+| ECO netlist | 690 | 1 |
+| routed design's check (`flow-ci`) | 690 | 14 |
+| proof of the ECO's netlist (`equiv-layout`) | 691 | 120 |
 
 Routing, the ECO and the last proof make the critical path. On a machine without the locked copy of the
 specification's limits, sign-off's lock check is N/A.
