@@ -5,12 +5,11 @@ The requirements ask for a short note on the threshold voltage mix, the wire len
 throughput of ``upc``. This note gives those, the latency from acceptance to write-back, power and IR drop,
 and the cells of the final layout by kind.
 
-The figures come from the second attempt at release 1.1: ``make signoff`` in a clean clone of commit
-``9107559`` with ``build/`` linked to an empty folder, which built every stage from synthesis to GDS, ran
-sign-off whole with ``--record`` and ran the project's own checks on the same final layout (run record
-"Release 1.1, second attempt"). Sign-off failed that layout on one check, the clock pin slew at TT, so it
-is not a release. "Sign-off" below means that run's sign-off folder. Figures on paths through an SRAM rest
-on the macro's typical-only timing and power views and are estimates.
+The figures come from the release run of release 1.1: ``make signoff`` in a clean clone of commit ``c1e1220`` with ``build/``
+linked to an empty folder, which built every stage from synthesis to GDS, ran sign-off whole with
+``--record`` and ran the project's own checks on the same final layout (run record "Release 1.1"). "Sign-off"
+below means that run's sign-off folder. Figures on paths through an SRAM rest on the macro's typical-only
+timing and power views and are estimates.
 
 Threshold voltage mix
 ---------------------
@@ -18,7 +17,7 @@ Threshold voltage mix
 The specification allows at most 28% of the cells in SLVT. The own check ``make check-vt`` counts the
 standard cells of the final DEF by their library, with taps, fillers and decaps left out.
 
-.. list-table:: Vt mix of the final layout (own check, second attempt at release 1.1)
+.. list-table:: Vt mix of the final layout (own check, release run of release 1.1)
    :header-rows: 1
 
    * - Flavor
@@ -27,27 +26,27 @@ standard cells of the final DEF by their library, with taps, fillers and decaps 
      - Registers
      - Share of registers
    * - RVT
-     - 52,024
-     - 53.58%
-     - 15,543
-     - 89.09%
+     - 50,465
+     - 52.08%
+     - 15,161
+     - 86.90%
    * - LVT
-     - 21,781
-     - 22.43%
-     - 1,904
-     - 10.91%
+     - 23,197
+     - 23.94%
+     - 2,286
+     - 13.10%
    * - SLVT
-     - 23,286
-     - 23.98%
+     - 23,244
+     - 23.99%
      - 0
      - 0.00%
    * - Total
-     - 97,091
+     - 96,906
      -
      - 17,447
      -
 
-SLVT is 23.98% of the cells against the limit of 28%, and 17.15% of their area. Synthesis maps with all
+SLVT is 23.99% of the cells against the limit of 28%, and 15.91% of their area. Synthesis maps with all
 three flavors, the flow's timing repair picks SLVT where a path needs it, and the ECO's recovery swaps SLVT
 cells with more than 100 ps of setup slack to LVT until the share is under 24%. The cells of the path
 from the row inputs to ``in_ready``, which the flow keeps once placed, are left as they are. No register is SLVT: synthesis maps the
@@ -64,18 +63,18 @@ so a net with a long trunk and short branches is judged by its farthest load. Cl
 the rest. A load that no wire of its net touches is measured to the nearest point of the net's wires plus
 the gap, and listed.
 
-.. list-table:: Wire length (own check, second attempt at release 1.1)
+.. list-table:: Wire length (own check, release run of release 1.1)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Nets measured
-     - 100,368 signal nets and 1,726 clock nets (129 without a load)
+     - 100,177 signal nets and 1,726 clock nets (129 without a load)
    * - Nets over 150 um
      - 0
    * - Longest
-     - 149.5 um (``wire_cut4_output``, a net that the ECO cut), then 149.2, 148.1, 147.9 and 147.6 um; no
-       clock net among the ten longest
+     - 149.1 um (``net18738``), then 148.5, 145.7, 145.4 and 143.4 um; the longest clock net is the trunk's
+       first branch, 140.4 um
    * - Verdict
      - PASS
 
@@ -83,10 +82,10 @@ The target is met, at the fourth attempt at its cause. Release 1.0 left four acc
 um (longest 158.2 um), and the first release attempt of release 1.1 six nets (longest 205.0 um, four of
 them clock nets whose tree buffers stood in the south strip up to 140 um from their registers). The flow
 now leaves the M6 straps out over the SRAMs' read pin bands, which gives the accumulate hops the tracks
-that the straps took (run record "M6 straps over the read pin bands"), and the ECO cut six routed signal
-nets of 150.4 to 154.4 um where a cell could stand. The margin is small: the ten longest nets lie between
-142.8 and 149.5 um. Nothing in the flow keeps a clock tree's buffers near their registers, so the clock
-nets of the first attempt show that another layout can break the limit again.
+that the straps took (run record "M6 straps over the read pin bands"); it keeps each leaf clock buffer in
+its registers' region, beside them (run record "Release 1.1, second attempt", section "The miss and its
+fix"); and the ECO cut one routed signal net of 171.3 um where a cell could stand. The margin is small: the
+ten longest nets lie between 141.2 and 149.1 um.
 
 Throughput
 ----------
@@ -95,7 +94,7 @@ Sign-off's bench runs the RTL on the long workload, in which each token of 128-t
 two experts while the drain of the previous tile runs beside the fill, and on a workload with one expert
 per token, where fill and drain take the same time. It reports accepted beats per cycle over each run.
 
-.. list-table:: Throughput (sign-off's bench, second attempt at release 1.1)
+.. list-table:: Throughput (sign-off's bench, release run of release 1.1)
    :header-rows: 1
 
    * - Workload
@@ -122,8 +121,7 @@ cycles after its acceptance: 9 at 16 lanes and 10 at 8 lanes (UPC engine interfa
 run, and the own check ``make check-latency`` judges every accepted beat against the specification's 10
 cycles, with no class of beat left out.
 
-All 30,379 beats of the ten runs were written exactly 9 cycles after acceptance at 16 lanes (in the second
-attempt at release 1.1) and exactly 10 at 8 lanes (``make check-latency LATENCY_LANES=8`` on the same RTL, frozen at commit
+All 30,379 beats of the ten runs were written exactly 9 cycles after acceptance at 16 lanes (in the release run of release 1.1) and exactly 10 at 8 lanes (``make check-latency LATENCY_LANES=8`` on the same RTL, frozen at commit
 ``73dc268``), so the check passes at both lane counts. A cycle can be refused for more than one cause, so
 the causes can add up to more than the total. The check was also seen to fail on a copy of the RTL with
 a forced one-cycle hold after acceptance (10 cycles, not 9); the runs' lines are kept in
@@ -187,7 +185,7 @@ Power and IR drop
 Sign-off estimates power at TT (0.7 V) from the activity of the long workload in functional mode, and
 the static IR drop of each rail with the supplies ideal at the block's M9 pins.
 
-.. list-table:: Power at TT on the long workload (sign-off, second attempt at release 1.1)
+.. list-table:: Power at TT on the long workload (sign-off, release run of release 1.1)
    :header-rows: 1
 
    * - Group
@@ -205,7 +203,7 @@ the static IR drop of each rail with the supplies ideal at the block's M9 pins.
    * - of which leakage
      - 2.4
 
-.. list-table:: Static IR drop at TT (sign-off, second attempt at release 1.1)
+.. list-table:: Static IR drop at TT (sign-off, release run of release 1.1)
    :header-rows: 1
 
    * - Rail
@@ -230,48 +228,48 @@ Cells by kind
 ``make cell-kinds`` sorts the cells of the final DEF by kind, from their names and masters and the
 synthesized netlist (run record "Closure", where the rules and the hold buffers by endpoint are given).
 
-.. list-table:: Cells of the final layout (second attempt at release 1.1)
+.. list-table:: Cells of the final layout (release run of release 1.1)
    :header-rows: 1
 
    * - Kind
      - Cells
      - Area, um2
    * - Synthesized logic
-     - 44,351
-     - 4,254.4
+     - 45,958
+     - 4,327.1
    * - Registers (flops, scan flops)
      - 17,447
-     - 6,512.9
+     - 6,450.7
    * - Clock tree buffers and clock gates
      - 1,725
      - 336.8
    * - Clock gate enable buffers
-     - 196
-     - 36.1
+     - 198
+     - 36.2
    * - Port buffers
      - 699
-     - 54.7
+     - 54.3
    * - Branch buffers of the refusal's inputs
      - 11
-     - 1.0
+     - 1.1
    * - Wire length repeaters
-     - 2,355
-     - 248.4
+     - 2,203
+     - 208.7
    * - Slew and load repeaters
-     - 1,728
-     - 178.7
+     - 1,559
+     - 146.7
    * - Timing-driven placement buffers
-     - 10,961
-     - 994.5
+     - 12,107
+     - 1,016.0
    * - Setup repair buffers and rebuilt logic
-     - 7,325
-     - 771.8
+     - 5,751
+     - 578.0
    * - Hold buffers
-     - 10,293
-     - 866.6
+     - 9,248
+     - 777.7
    * - Standard cells without taps
-     - 97,091
-     - 14,256.1
+     - 96,906
+     - 13,933.3
    * - Taps and end caps
      - 8,725
      - 254.4
@@ -280,8 +278,8 @@ synthesized netlist (run record "Closure", where the rules and the hold buffers 
      - 44,688.0
 
 The branch buffers are the cells that the kinds script leaves unclassified (11 cells). Fillers and decaps
-(1,221,588 cells, 35,238.9 um2) are counted apart. Of the hold buffers, 5,424 pad scan inputs and 4,226
-register data inputs; 27 stand on SRAM inputs. The plan expected about 80,000 placed cells; the plan's
+(1,232,704 cells, 35,561.7 um2) are counted apart. Of the hold buffers, 5,032 pad scan inputs and 3,558
+register data inputs; 13 stand on SRAM inputs. The plan expected about 80,000 placed cells; the plan's
 section "RTL freeze" gives the reasons for the difference. The table in full, with the synthesized cells
 by what the flow did to them and the hold buffers by endpoint, is kept in the excerpts folder of the run
-records (``cell_kinds_release_1_1_second_attempt.txt``).
+records (``cell_kinds_release_1_1.txt``).

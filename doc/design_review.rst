@@ -111,9 +111,10 @@ protocol model (``make model``) or the layout run that covers the row, and says 
      - minor
      - The pin has a gate and a copy of the refusal state of its own, the pins stand side by side in the
        middle of the column, and the internal accept takes a second copy.
-     - The path's slack at SS with OCV: +4.3 ps at placement in the router's timing and +5.6 ps in
-       sign-off's timing checks on the layout of commit ``6017bad``, five levels between the port buffers
-       (run record "Row input to in_ready"). The release run of release 1.1 is still to judge it.
+     - The path's slack at SS with OCV: +4.3 ps at placement in the router's timing and +4.7 ps in
+       sign-off on the release run of release 1.1 (commit ``c1e1220``), five levels between the port
+       buffers (run records "Row input to in_ready" and "Release 1.1"). The Liberty models carry its 11
+       arcs, worst 126.2 ps at SS and 75.4 ps at FF (integration notes, section "Port budgets").
    * - DR-14
      - The second entry of the input register can no longer fill, because every accepted beat issues at
        the next edge.

@@ -1,21 +1,21 @@
 Integration notes
 =================
 
-``upc`` is one flat hard macro of 767.448 by 129.600 um on ASAP7, with sixteen SRAMs in a row across its
+``upc`` is one flat hard macro of 765.666 by 129.600 um on ASAP7, with sixteen SRAMs in a row across its
 middle. It is delivered with its GDS, a LEF abstract, Liberty timing models at SS and FF, the routed
 netlist, its parasitics and the SDC of each mode. These notes tell you how to place, connect, clock, reset,
 power and time it in the tile. The ports and registers themselves are specified in the UPC engine interface
 document.
 
-The figures come from the release run of release 1.0 and its views, and each table names which of the two
+The figures come from the release run of release 1.1 and its views, and each table names which of the two
 it comes from:
 
 * "Sign-off, release run" is the whole sign-off run that ``make signoff`` made in a clean clone of commit
-  ``414d24f`` (run record "Release 1.0", section "The run"). Timing, clock arrival, port register skew,
+  ``c1e1220`` (run record "Release 1.1", section "The run"). Timing, clock arrival, port register skew,
   clock pin slew, port budgets, hold at the ports, power and IR drop come from it.
 * "Views, release run" are the views that ``make views`` wrote from the same build's final layout (run
-  record "Release 1.0", section "Views"). Pins, layers, obstructions, supply straps and the timing model
-  sessions come from them, and the scan chains from the same build.
+  record "Release 1.1", section "Views"). Pins, layers, obstructions, supply straps, the timing model
+  sessions and the arcs to ``in_ready`` come from them, and the scan chains from the same build.
 
 ``make note-figures`` prints the figures that these notes take from a sign-off run and a set of views
 (section Hand-off views), and its output for the release run and its views is kept in the excerpts folder
@@ -41,23 +41,23 @@ interleaved over the span that the table gives.
    * - North, M5
      - ``in_data``
      - 256
-     - x = 347.436 to 420.300 um
+     - x = 347.148 to 418.572 um
    * -
-     - ``in_chunk``
-     - 3
-     - x = 347.148 to 347.340 um
+     - ``in_end``
+     - 1
+     - x = 351.180 um
    * -
-     - ``in_end``, ``in_ready``, ``in_token``, ``in_valid``
-     - 10
-     - x = 350.700 to 351.756 um
+     - ``in_chunk``, ``in_ready``, ``in_token``, ``in_valid``
+     - 12
+     - x = 379.884 to 381.132 um, ``in_ready`` at 380.172 um between ``in_chunk`` and ``in_token``
    * -
      - ``in_gate``
      - 16
-     - x = 376.716 to 384.108 um
+     - x = 389.868 to 399.276 um
    * - South, M5
      - ``out_data``
      - 256
-     - x = 347.436 to 420.300 um
+     - x = 347.436 to 418.572 um
    * -
      - ``out_chunk``
      - 3
@@ -65,20 +65,23 @@ interleaved over the span that the table gives.
    * -
      - ``out_end``, ``out_ready``, ``out_token``, ``out_valid``
      - 10
-     - x = 357.036 to 357.996 um
+     - x = 358.188 to 359.052 um
    * - West, M4
      - ``apb_addr``, ``apb_rdata``, ``apb_wdata``, ``apb_sel``, ``apb_enable``, ``apb_write``,
        ``apb_ready``, ``apb_slverr``
      - 81
-     - y = 0.780 to 25.932 um
+     - y = 0.780 to 26.988 um
    * -
-     - ``rst_n``, ``clk``, ``pclk``, ``presetn``
+     - ``presetn``, ``clk``, ``pclk``, ``rst_n``
      - 4
-     - y = 15.468, 20.652, 26.028 and 26.508 um
+     - y = 20.172, 20.652, 21.804 and 27.084 um
    * -
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 65
      - y = 113.292 to 122.508 um
+
+The pins of ``in_valid``, ``in_token``, ``in_chunk`` and ``in_ready`` stand within 1.3 um of each other,
+because ``in_ready`` depends on the other three in the same cycle (section Port budgets).
 
 The abstract obstructs every metal layer from M1 to M9 over the whole block, with no cut-outs, so the tile
 cannot route across the block on any layer up to M9 and reaches each signal pin from outside the edge on the
@@ -180,31 +183,29 @@ From release 1.1 on, ``in_valid``, ``in_token`` and ``in_chunk`` also reach ``in
 through the refusal of the offered beat (UPC engine interface document, section "Row input"). The path
 lies between the two row budgets, so the block has 847 - 340 - 340 - 25 = 142 ps for it, and the tile must
 not make ``in_valid`` or the header depend on ``in_ready`` in the same cycle. The Liberty models carry the
-arcs from these eleven inputs to ``in_ready``. In the views written from the final layout of the second
-attempt at release 1.1 (commit ``9107559``, which sign-off failed on the clock pin slew at TT only), read
-at 10 and 20 ps of input slew and a load of 5.76 fF (the table points nearest the budgets' driver and the
-4 fF load) by the arc reader of ``make note-figures``, called on its own because the rest of that target
-stops on the failed clocks check, they are:
+arcs from these eleven inputs to ``in_ready``. In the views of the release run, read at 10 and 20 ps of
+input slew and a load of 5.76 fF (the table points nearest the budgets' driver and the 4 fF load) by
+``make note-figures``, they are:
 
-.. list-table:: Arcs to ``in_ready`` in the Liberty models (views of the second attempt at release 1.1)
+.. list-table:: Arcs to ``in_ready`` in the Liberty models (views, release run)
    :header-rows: 1
 
    * - From
      - SS
      - FF
-   * - ``in_token`` (worst arc, ``in_token[2]``)
-     - 112.0 to 126.2 ps
-     - 66.0 to 75.5 ps
+   * - ``in_token`` (worst arc, ``in_token[1]``)
+     - 112.1 to 126.2 ps
+     - 66.1 to 75.4 ps
    * - ``in_chunk``
-     - 113.8 to 120.5 ps
-     - 67.1 to 71.8 ps
+     - 113.6 to 121.4 ps
+     - 66.9 to 71.8 ps
    * - ``in_valid``
-     - 71.2 to 79.6 ps
-     - 42.6 to 47.7 ps
+     - 71.1 to 79.3 ps
+     - 42.6 to 47.6 ps
 
 Each range runs over the rising and falling output, both slews and every input of the group. Sign-off
-timed the same path in that layout, between the two row budgets, at +5.6 ps at SS (run record "Release
-1.1, second attempt", section "Slack").
+timed the same path in the layout, between the two row budgets, at +4.7 ps at SS (run record "Release
+1.1", section "Slack").
 
 Hold across the boundary
 ------------------------
@@ -358,14 +359,14 @@ and turns off the SRAMs, so a shift never writes an SRAM.
      - ``scan_in[30:16]``, ``scan_out[30:16]``
      - ``clk``
      - center
-     - 618 or 619
+     - 602 or 603
    * - 31
      - ``scan_in[31]``, ``scan_out[31]``
      - ``pclk``
      - ``pclk`` registers
      - 78
 
-A load therefore takes 619 shift cycles. In scan shift mode (``upc_shift.sdc``) the tester drives and
+A load therefore takes 603 shift cycles. In scan shift mode (``upc_shift.sdc``) the tester drives and
 samples every port with 3 ns of the 10 ns cycle on each side, scan ports included. Note that each
 ``scan_out`` bit toggles with the last flop of its chain in functional mode too, and carries nothing you
 should use there.

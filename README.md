@@ -6,9 +6,9 @@ in one of sixteen SRAMs, and sends each finished tile of 128 tokens to the vecto
 rounded to BF16. It is one flat hard macro on ASAP7, 765.666 by 129.600 um in the layouts of release 1.1, built for 847 ps
 at the SS corner, with an APB register block on its own 10 ns clock.
 
-![Final layout of the second attempt at release 1.1](doc/images/upc_routed.png)
+![Final layout of release 1.1](doc/images/upc_routed.png)
 
-The picture is the final layout of the second attempt at release 1.1 (run record "Release 1.1, second
+The picture is the final layout of release 1.1 (run record "Release 1.1"; earlier: "Release 1.1, second
 attempt"), supply nets hidden, drawn by `make readme-image` from that run's final DEF: the sixteen SRAMs (light rectangles) stand
 in one row, 5.4 um north of the middle, as eight facing pairs under the signal wires on M5 to M7; each
 bank's registers fill the channel between its pair, with the read registers and accumulate gates in bands
@@ -18,19 +18,14 @@ and the output on the south.
 
 ## Status
 
-**Not signed off, and release 1.1 is not made yet.** Release 1.0 (commit `414d24f`) is still the
-released layout; its own latency and wire length checks failed.
-
-The second attempt at release 1.1, `make signoff` in a clean clone of commit `9107559` (run record
-"Release 1.1, second attempt"), passed every own check, wire length and latency included, and 27 of
-sign-off's checks, but sign-off failed one: the clock pin slew at TT, 91.5 ps at 56 of 17,447 register
-clock pins against 60 ps. The pins hang on four leaf buffers of the gated trees of banks 2 and 6, which
-legalization had pushed out of their registers' band into the south strip, up to 127 um away. The flow now
-makes such a buffer a member of its registers' region, so that it stays beside them. The third attempt, `make signoff` in a clean clone of commit `c1e1220`, is
-running: its own checks all passed (wire length longest 149.1 um, SLVT 23.99%, latency 9 cycles for every
-beat), and in sign-off's release run on the same build every check that has ended so far passed, slack among
-them (setup +2.9 ps at SS and hold +9.6 ps at FF in the recorded run's timing reports); the clocks,
-constraint audits, routing and IR checks have not ended yet.
+**Release 1.1 is commit `c1e1220`.** `make signoff` from a clean clone of it ended **SIGNOFF PASS** (28 checks)
+and every own check passed: latency 9 cycles for every beat, wire length (longest 149.1 um), SLVT 23.99%,
+clock, scan, four-state, both equivalence proofs, floorplan (run record "Release 1.1"). Setup +2.9 ps at SS,
+hold +9.6 ps at FF, the path to `in_ready` +4.7 ps at SS, clock pin slew at TT 52.4 ps. Sign-off's
+`--release` run on the same layout failed its record check only (cell area 2.3% off the second attempt's
+record, which was the committed one); this run's record is now committed, and a release run against it is
+still to be made. The table below still gives the second attempt's sign-off figures where it names that run;
+the run record "Release 1.1" gives the release run's.
 
 Every figure in the table comes from the second attempt at release 1.1, `make signoff` in a clean clone of
 commit `9107559` with `build/` linked to an empty folder (run record "Release 1.1, second attempt"), unless
