@@ -70,7 +70,8 @@
       "+test=apb",
       "+test=special",
       "+test=short_tiles",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=stale_config"
     ]
   },
   "spec": "doc/interface.rst",

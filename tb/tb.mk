@@ -1,12 +1,16 @@
 # Testbench runs
 
-TB_RUNS := workload one_expert hazards out_stall reset_main reset_apb apb special short_tiles model_cases
+TB_RUNS := workload one_expert hazards out_stall reset_main reset_apb apb special short_tiles model_cases \
+  stale_config
+# Runs that drive their own stimulus and read no cases
+TB_DIRECTED_RUNS := stale_config
 TB_BUILD := $(BUILD)/tb
 TB_PERIOD_NS := 0.847
 TB_BUILD_THREADS := 2
 # The latency probe reaches inside the design, which sign-off's bench may not, so it is bound in here only
 TB_SOURCES := sim/fakeram7_256x256.sv sim/ICGx2_ASAP7_75t_R.sv tb/upc_tb.sv tb/upc_latency_probe.sv
-TB_CASES := $(foreach run,$(TB_RUNS),tests/cases/$(run).in.hex tests/cases/$(run).out.hex)
+TB_CASES := $(foreach run,$(filter-out $(TB_DIRECTED_RUNS),$(TB_RUNS)), \
+  tests/cases/$(run).in.hex tests/cases/$(run).out.hex)
 
 # Take the RTL files from design.json once it names the top, else the package first and then rtl/
 TB_RTL := $(shell python3 -c 'import json; files = json.load(open("design.json"))["files"]; \

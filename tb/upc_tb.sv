@@ -196,6 +196,19 @@ module upc_tb;
   // end of the run's checks, for monitors bound into the bench
   event run_end;
 
+  // state of the configuration run
+  localparam int TOKEN_WORDS = 8;
+  localparam int CLOSED_CYCLES = 2000;
+  bit directed_counting = 1'b0;
+  bit rows_on = 1'b0;
+  bit rows_idle = 1'b1;
+  int tile_words = 0;
+  int tile_end_word = 0;
+  logic [6:0] tile_end_token = '0;
+  logic [2:0] tile_end_chunk = '0;
+  bit tile_unknown = 1'b0;
+  string tile_order_error = "";
+
   // clocks
   initial begin : main_clock
     int period_ps;
@@ -1147,6 +1160,281 @@ module upc_tb;
     end
   endtask
 
+  // Configuration after a reset of the clk domain
+  // Each check of this run reports at most one failure, so that every sequence runs within the bench's
+  // limit of five.
+
+  // Count the beats of the run at the edges
+  always @(posedge clk) begin
+    if (directed_counting && in_valid === 1'b1 && in_ready === 1'b1) count_accept(in_end === 1'b1);
+  end
+
+  // Take every word of the run at the edges, out_ready being high throughout
+  always @(posedge clk) begin
+    if (directed_counting && out_valid === 1'b1 && out_ready === 1'b1) begin
+      if ($isunknown({out_end, out_chunk, out_token, out_data})) tile_unknown = 1'b1;
+      if (tile_order_error == "" &&
+          (out_token !== tile_words / TOKEN_WORDS || out_chunk !== tile_words % TOKEN_WORDS)) begin
+        tile_order_error = $sformatf("word %0d is token %0d chunk %0d", tile_words + 1, out_token, out_chunk);
+      end
+      tile_words++;
+      taken++;
+      if (out_end === 1'b1) begin
+        ends_taken++;
+        if (tile_end_word == 0) begin
+          tile_end_word = tile_words;
+          tile_end_token = out_token;
+          tile_end_chunk = out_chunk;
+        end
+      end
+    end
+  end
+
+  // Offer well-formed rows on every cycle while rows_on is set
+  task automatic offer_rows();
+    int beat = 0;
+    rows_idle = 1'b0;
+    @(negedge clk);
+    while (rows_on) begin
+      in_valid = 1'b1;
+      in_end = 1'b0;
+      in_gate = 16'h3F80;
+      in_token = beat / TOKEN_WORDS % 128;
+      in_chunk = beat % TOKEN_WORDS;
+      in_data = {8{16'h4000, 16'h3F80}};
+      @(posedge clk);
+      if (in_ready === 1'b1) beat++;
+      @(negedge clk);
+    end
+    idle();
+    rows_idle = 1'b1;
+  endtask
+
+  task automatic pulse_main_reset(output longint released);
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    main_in_reset = 1'b1;
+    repeat (5) @(negedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    main_in_reset = 1'b0;
+    released = cycle;
+    $display("%s: rst_n low for 5 cycles, released at cycle %0d", test, released);
+  endtask
+
+  // Check that writes meant for the clear sweep ended inside it
+  task automatic check_in_sweep(input string what, input longint released);
+    $display("%s: %s done %0d cycles after rst_n", test, what, cycle - released);
+    if (cycle - released >= CLEAR_CYCLES) begin
+      fail($sformatf("%s done %0d cycles after rst_n, not inside the clear sweep", what, cycle - released));
+    end
+  endtask
+
+  // Sample in_ready at the edges up to CLOSED_CYCLES after rst_n, -1 if it stays low
+  task automatic watch_closed(input longint released, output longint opened, output int open_cycles);
+    opened = -1;
+    open_cycles = 0;
+    while (cycle - released < CLOSED_CYCLES) begin
+      @(posedge clk);
+      if (in_ready !== 1'b0) begin
+        if (opened < 0) opened = cycle - released;
+        open_cycles++;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic expect_closed(input string what, input longint released);
+    longint opened;
+    int open_cycles;
+    int accepted_before = accepted_total;
+    watch_closed(released, opened, open_cycles);
+    if (opened >= 0) begin
+      fail($sformatf("%s: in_ready rises %0d cycles after rst_n on a stale configuration, %s", what, opened,
+                     $sformatf("high in %0d of the %0d cycles, %0d beats accepted", open_cycles, CLOSED_CYCLES,
+                               accepted_total - accepted_before)));
+    end else begin
+      $display("%s: %s, in_ready low for %0d cycles after rst_n", test, what, CLOSED_CYCLES);
+    end
+  endtask
+
+  // Write CONTROL and wait until the clk domain holds it
+  task automatic settle_control(input logic [31:0] value);
+    apb_write_expect(ADDRESS_CONTROL, value, 1'b0);
+    wait_status(STATUS_CONFIG_PENDING, 1'b0, 50, "CONTROL write");
+    repeat (16) @(negedge clk);
+  endtask
+
+  task automatic expect_open(input string what);
+    longint start = cycle;
+    while (in_ready !== 1'b1 && cycle - start < 200) @(negedge clk);
+    if (in_ready !== 1'b1) fail($sformatf("%s: in_ready not high 200 cycles after ENABLE 1 was written", what));
+    else $display("%s: %s, in_ready high %0d cycles after ENABLE 1 was written", test, what, cycle - start);
+  endtask
+
+  // ENABLE written 1, then 0, during the clear sweep
+  task automatic stale_enable();
+    longint released;
+    $display("%s: sequence 1, CONTROL 1 then 0 written during the clear sweep", test);
+    pulse_main_reset(released);
+    repeat (8) @(negedge pclk);
+    apb_write_expect(ADDRESS_CONTROL, 32'h1, 1'b0);
+    check_in_sweep("CONTROL 1 write", released);
+    repeat (4) @(negedge pclk);
+    apb_write_expect(ADDRESS_CONTROL, 32'h0, 1'b0);
+    check_in_sweep("CONTROL 0 write", released);
+
+    rows_on = 1'b1;
+    fork offer_rows(); join_none
+    expect_closed("ENABLE 0 written during the sweep", released);
+
+    // Reopen the input, then stop the rows
+    apb_write_expect(ADDRESS_CONTROL, 32'h1, 1'b0);
+    expect_open("sequence 1");
+    repeat (64) @(negedge clk);
+    rows_on = 1'b0;
+    wait (rows_idle);
+    wait_status(STATUS_CONFIG_PENDING, 1'b0, 50, "CONTROL 1 after sequence 1");
+  endtask
+
+  // Token count written 100, then 5, during the clear sweep
+  task automatic stale_token_count();
+    longint released;
+    longint start;
+    int want_words = 5 * TOKEN_WORDS;
+    string message;
+    $display("%s: sequence 2, TOKEN_COUNT 100 then 5 written during the clear sweep", test);
+    tile_words = 0;
+    tile_end_word = 0;
+    tile_unknown = 1'b0;
+    tile_order_error = "";
+    pulse_main_reset(released);
+    repeat (8) @(negedge pclk);
+    apb_write_expect(ADDRESS_TOKEN_COUNT, 100, 1'b0);
+    check_in_sweep("TOKEN_COUNT 100 write", released);
+    repeat (4) @(negedge pclk);
+    apb_write_expect(ADDRESS_TOKEN_COUNT, 5, 1'b0);
+    check_in_sweep("TOKEN_COUNT 5 write", released);
+    token_register = 5;
+
+    // Offer a one-beat tile until it is taken
+    in_valid = 1'b1;
+    in_end = 1'b1;
+    in_gate = 16'h3F80;
+    in_token = '0;
+    in_chunk = '0;
+    in_data = {8{16'h4000, 16'h3F80}};
+    do @(posedge clk); while (in_ready !== 1'b1 && cycle - released < 5000);
+    if (in_ready !== 1'b1) begin
+      @(negedge clk);
+      idle();
+      fail("sequence 2: in_ready not high 5000 cycles after rst_n");
+      return;
+    end
+    $display("%s: one-beat tile accepted %0d cycles after rst_n", test, cycle - released);
+    @(negedge clk);
+    idle();
+
+    // Wait for out_end, then for any word after it
+    start = cycle;
+    while (tile_end_word == 0 && cycle - start < 3000) @(negedge clk);
+    repeat (200) @(negedge clk);
+    if (tile_words != want_words || tile_end_word != want_words || tile_unknown || tile_order_error != "") begin
+      message = $sformatf("sequence 2: tile sent as %0d words, out_end on word %0d (token %0d chunk %0d)", tile_words,
+                          tile_end_word, tile_end_token, tile_end_chunk);
+      if (tile_order_error != "") message = {message, ", ", tile_order_error};
+      if (tile_unknown) message = {message, ", unknown bits"};
+      fail($sformatf("%s; expected %0d words, out_end on token 4 chunk 7", message, want_words));
+    end else begin
+      $display("%s: tile sent as %0d words, out_end on token %0d chunk %0d", test, tile_words, tile_end_token,
+               tile_end_chunk);
+    end
+    wait_status(STATUS_DRAIN_BUSY, 1'b0, 400, "drain of sequence 2");
+    write_token_count(128);
+  endtask
+
+  task automatic pulse_apb_reset(output realtime released);
+    @(negedge pclk);
+    #2.1;
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    #1.7;
+    presetn = 1'b1;
+    released = $realtime;
+    token_register = 128;
+  endtask
+
+  // Write CONTROL just before rst_n, after presetn when delay is not negative, and check in_ready stays low
+  task automatic try_before_reset(input int delay, input int gap, input bit back_to_back, inout string stale);
+    longint released;
+    longint opened;
+    int open_cycles;
+    realtime presetn_released = $realtime;
+    realtime first;
+    string what;
+    settle_control(delay < 0 ? 32'h0 : 32'h1);
+    if (delay >= 0) begin
+      pulse_apb_reset(presetn_released);
+      repeat (delay) @(negedge pclk);
+    end
+    if (back_to_back) begin
+      apb_write_expect(ADDRESS_CONTROL, 32'h1, 1'b0);
+      first = $realtime - presetn_released;
+      repeat (gap) @(negedge pclk);
+    end
+    apb_write_expect(ADDRESS_CONTROL, 32'h0, 1'b0);
+    if (!back_to_back) what = $sformatf("CONTROL 0 written %0.1f ns after presetn", $realtime - presetn_released);
+    else if (delay < 0) what = $sformatf("CONTROL 1 then 0 written %0d pclk cycles apart", gap + 2);
+    else what = $sformatf("CONTROL 1 then 0 written %0.1f and %0.1f ns after presetn", first,
+                          $realtime - presetn_released);
+    pulse_main_reset(released);
+
+    watch_closed(released, opened, open_cycles);
+    if (opened >= 0) begin
+      what = $sformatf("%s, in_ready rises %0d cycles after rst_n, high %0d cycles", what, opened, open_cycles);
+      stale = {stale, stale == "" ? "" : "; ", what};
+    end else begin
+      what = $sformatf("%s, in_ready low for %0d cycles after rst_n", what, CLOSED_CYCLES);
+    end
+    $display("%s: %s", test, what);
+  endtask
+
+  // CONTROL 0 written while the defaults travel after presetn, then rst_n at once
+  // The write is tried at every pclk edge from about 80 to 140 ns after presetn, because the window in which
+  // the defaults are on their way is only a few pclk cycles wide.
+  task automatic stale_after_presetn();
+    string stale = "";
+    $display("%s: sequence 3, CONTROL 0 written while the defaults travel after presetn, then rst_n", test);
+    for (int delay = 6; delay <= 12; delay++) try_before_reset(delay, 0, 1'b0, stale);
+    if (stale != "") fail({"sequence 3: ", stale});
+  endtask
+
+  // CONTROL 1 then 0 written while the first is on its way, then rst_n at once
+  task automatic stale_back_to_back();
+    string stale = "";
+    $display("%s: sequence 3, CONTROL 1 then 0 written back to back, then rst_n", test);
+    for (int gap = 0; gap <= 2; gap++) try_before_reset(-1, gap, 1'b1, stale);
+    for (int delay = 6; delay <= 12; delay++) try_before_reset(delay, 0, 1'b1, stale);
+    if (stale != "") fail({"sequence 3: ", stale});
+  endtask
+
+  task automatic stale_config();
+    directed_counting = 1'b1;
+    out_ready = 1'b1;
+    idle();
+    stale_enable();
+    stale_token_count();
+    stale_after_presetn();
+    stale_back_to_back();
+
+    // Reopen the input
+    apb_write_expect(ADDRESS_CONTROL, 32'h1, 1'b0);
+    expect_open("sequence 3");
+    wait_status(STATUS_CONFIG_PENDING, 1'b0, 50, "end of the run");
+    repeat (16) @(negedge clk);
+  endtask
+
   // Watchdog
   initial begin : watchdog
     longint limit;
@@ -1180,7 +1468,7 @@ module upc_tb;
     end
     void'($value$plusargs("seed=%d", random_state));
     if (random_state == 0) random_state = 1;
-    load_cases();
+    if (test != "stale_config") load_cases();
 
     // Reset both domains
     repeat (12) @(negedge pclk);
@@ -1192,32 +1480,37 @@ module upc_tb;
     last_progress_cycle = cycle;
     repeat (4) @(negedge clk);
     if ($isunknown({in_ready, out_valid})) fail("in_ready or out_valid unknown after reset");
-    checking = 1'b1;
-    expected_index = 0;
-    skip_syncs();
 
-    if (test == "apb") begin
-      apb_read(ADDRESS_BEATS_IN, value, error, waits);
-      if (!error || value != 0) fail("counter read during the clear sweep does not fail");
-      wait_status(STATUS_CLEARING, 1'b1, 20, "clear sweep");
-      wait_status(STATUS_READY, 1'b1, 100, "end of the clear sweep");
-    end
-    if (test == "out_stall" || test == "model_cases") begin
-      out_mode = OUT_RANDOM;
-      fork stall_output(); join_none
-    end
-    fork watch_clear(released); join_none
+    if (test == "stale_config") begin
+      stale_config();
+    end else begin
+      checking = 1'b1;
+      expected_index = 0;
+      skip_syncs();
 
-    drive_stream();
-    while (expected[expected_index][275:272] != KIND_END) begin
-      @(negedge clk);
-    end
-    repeat (200) @(negedge clk);
-    wait_status(STATUS_DRAIN_BUSY, 1'b0, 400, "last drain");
-    check_counters();
+      if (test == "apb") begin
+        apb_read(ADDRESS_BEATS_IN, value, error, waits);
+        if (!error || value != 0) fail("counter read during the clear sweep does not fail");
+        wait_status(STATUS_CLEARING, 1'b1, 20, "clear sweep");
+        wait_status(STATUS_READY, 1'b1, 100, "end of the clear sweep");
+      end
+      if (test == "out_stall" || test == "model_cases") begin
+        out_mode = OUT_RANDOM;
+        fork stall_output(); join_none
+      end
+      fork watch_clear(released); join_none
 
-    $display("%s: refused %0d cycles, word %0d, bank %0d, token %0d; one beat refused at most %0d cycles", test,
-             refused_total, refused_word, refused_bank, refused_other, longest_refusal);
+      drive_stream();
+      while (expected[expected_index][275:272] != KIND_END) begin
+        @(negedge clk);
+      end
+      repeat (200) @(negedge clk);
+      wait_status(STATUS_DRAIN_BUSY, 1'b0, 400, "last drain");
+      check_counters();
+
+      $display("%s: refused %0d cycles, word %0d, bank %0d, token %0d; one beat refused at most %0d cycles", test,
+               refused_total, refused_word, refused_bank, refused_other, longest_refusal);
+    end
 
     // Give bound monitors a cycle to report before the verdict
     -> run_end;
