@@ -48,6 +48,7 @@ module upc_apb_main (
 
   logic                clear_seen;
   logic                serving;
+  logic                request_early;
   logic                accept;
   logic                action;
   logic                hold_clk;
@@ -56,6 +57,7 @@ module upc_apb_main (
   logic [7:0]          hold_tokens;
   logic [2:0]          hold_index;
   logic                hold_tag;
+  logic                hold_early;
   logic                load_config;
   logic                load_response;
   logic                response_clk;
@@ -73,6 +75,17 @@ module upc_apb_main (
     end else begin
       clear_seen <= clear_seen | status_clearing;
       serving <= clear_seen & !status_clearing;
+    end
+  end
+
+  // Mark a request raised before the sweep ended. Its data were taken when it was raised, and a newer
+  // configuration may have been written since, so it is acknowledged without effect and the configuration
+  // is asked for again.
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      request_early <= 1'b1;
+    end else if (!request_seen) begin
+      request_early <= !serving;
     end
   end
 
@@ -94,6 +107,7 @@ module upc_apb_main (
     hold_tokens <= request_tokens;
     hold_index <= request_index;
     hold_tag <= request_tag;
+    hold_early <= request_early;
   end
 
   // act on it one cycle later
@@ -105,7 +119,7 @@ module upc_apb_main (
     end
   end
 
-  assign load_config = action & !hold_read;
+  assign load_config = action & !hold_read & !hold_early;
   assign load_response = action & hold_read;
 
   // acknowledge once the request has taken effect, and until it falls
