@@ -59,7 +59,7 @@ top_supply_layer = "M9"
 figure = "bench_beats_per_cycle"
 min = 1.0
 
-# outline at RTL freeze: a 6:1 core at 56% utilization, 767.448 x 129.600 um die
+# outline at RTL freeze (73dc268): 765.666 x 129.600 um die, as delivered in release 1.1
 [[goal]]
 figure = "die_area_um2"
 max = 99500
