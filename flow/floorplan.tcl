@@ -29,30 +29,27 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Cells and macros fill 56% of a 6:1 core. The height is a whole number of
-# row pairs, so that both rails end on the core edge.
-set utilization 0.56
-set aspect 6.0
-set row_pair 0.54
-set site_width 0.054
+# The outline is held at the one of the RTL freeze, so that the edges, the
+# macro row and the pins stay where integration has them. It gave a 6:1
+# core with the synthesized cells and macros at 56%. The height is a whole
+# number of row pairs, so that both rails end on the core edge.
+set die_width 765.666
+set die_height 129.600
 set margin 1.08
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_pair) * $row_pair}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width 763.506
+set core_height 127.440
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.2f um, %.1f%% filled" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 # Macro row
 # Banks 0 to 3 stand west of the center column and 4 to 7 east of it, back
 # to back. Each bank is a facing pair around a 20 um channel: the low half
 # mirrored (MY) with its pins east, the high half upright (R0) with its pins
-# west. The row sits across the height on an M4 track, so that
+# west. The row sits on an M4 track (y = 28.224 um, 588 tracks), so that
 # the pins meet the tracks. It stands 5.4 um north of the middle: the south
 # strip carries the drain chain and the output stream and ran at 76% of its
 # M4 tracks with the row in the middle, the north strip at 37%.
@@ -64,9 +61,7 @@ set bank_width [expr {2 * $sram_width + $channel_width}]
 set bank_slots {0 1 2 3 4 5 6 7}
 set center_width [expr {$core_width - 8 * $bank_width}]
 set center_x [expr {$margin + 4 * $bank_width}]
-set m4_pitch 0.048
-set row_north 5.4
-set row_y [expr {round(($margin + ($core_height - $sram_height) / 2 + $row_north) / $m4_pitch) * $m4_pitch}]
+set row_y 28.224
 puts [format "floorplan: bank %.2f um, center column %.2f um, macro row at y %.3f um" \
   $bank_width $center_width $row_y]
 
@@ -102,32 +97,31 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $keepout -halo_width_y $keepout
 
 # Pins
-# Row input on the north edge over the center column, output stream on the
-# south edge under it, everything else on the west edge beside the strips.
-set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
-set center_ux [expr {$center_x + $center_width}]
-set south_top [expr {$row_y - $keepout}]
-set north_bottom [expr {$row_y + $sram_height + $keepout}]
-set refusal_pins [concat in_valid in_ready [lsearch -all -inline -glob $port_names in_token*] \
-  [lsearch -all -inline -glob $port_names in_chunk*]]
-set_io_pin_constraint -region top:$center_x-$center_ux \
-  -pin_names [lmap name [lsearch -all -inline -glob $port_names in_*] {
-    if {$name in $refusal_pins} continue
-    set name
-  }]
-
-# Keep in_ready beside the pins that it depends on in the same cycle, in the
-# middle of the column, so that the refusal logic can stand under them. The
-# path from these inputs to in_ready has about 110 ps at SS.
-set refusal_x [expr {($center_x + $center_ux) / 2}]
-set_io_pin_constraint -region top:[expr {$refusal_x - 3}]-[expr {$refusal_x + 3}] -pin_names $refusal_pins
-set_io_pin_constraint -region bottom:$center_x-$center_ux \
-  -pin_names [lsearch -all -inline -glob $port_names out_*]
-set_io_pin_constraint -region left:0-$south_top \
-  -pin_names [concat {clk rst_n pclk presetn} [lsearch -all -inline -glob $port_names apb_*]]
-set_io_pin_constraint -region left:$north_bottom-$die_height \
-  -pin_names [lsearch -all -inline -glob $port_names scan_*]
-place_pins -hor_layers M4 -ver_layers M5
+# The row input stands on the north edge over the center column, with
+# in_valid, in_token, in_chunk and in_ready within 6 um of each other in its
+# middle, so that the refusal logic can stand under them (the path from those
+# inputs to in_ready has about 110 ps at SS). The output stream stands on the
+# south edge under the column, and the clocks, resets, APB and scan ports on
+# the west edge beside the strips. Every pin is placed where release 1.1 put
+# it, from the table of that release's abstract, because integration holds
+# that abstract and the pin placer moves pins whenever the netlist changes.
+set pin_table flow/frozen_pins.txt
+set placed_pins 0
+foreach line [split [read [open $pin_table]] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name layer x1 y1 x2 y2
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "floorplan: $pin_table names $name, which the netlist lacks"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  incr placed_pins
+}
+set signal_ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^(VDD|VSS)$}]]
+if {$placed_pins != $signal_ports} {
+  error "floorplan: placed $placed_pins pins from $pin_table, the netlist has $signal_ports signal ports"
+}
+puts "floorplan: $placed_pins pins placed from $pin_table"
 
 # Power grid
 source flow/power_grid.tcl

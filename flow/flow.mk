@@ -10,7 +10,7 @@ FLOW_SDC = constraints/upc_func.sdc constraints/upc_common.sdc
 synth_inputs = $(RTL_FILES) tools/synth.tcl $(FLOW_SDC)
 synth_version = $(SYNTHESIS_VERSION)
 floorplan_inputs = $(UPC_BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl flow/power_grid.tcl \
-  flow/scan_insert.tcl flow/clock_port.tcl $(FLOW_SDC)
+  flow/scan_insert.tcl flow/clock_port.tcl flow/frozen_pins.txt $(FLOW_SDC)
 floorplan_version = $(LAYOUT_VERSION)
 place_inputs = $(UPC_BUILD)/floorplan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
   flow/clock_port.tcl flow/channel_usage.tcl $(FLOW_SDC)

@@ -59,13 +59,18 @@ $(VIEWS_DIR)/upc.gds: $(VIEWS_DIR)/views.hash
 # Pins by edge and obstructions of the abstract, read from the LEF itself
 VIEWS_LEF_SUMMARY = $(VIEWS_DIR)/upc_lef.json
 
+# Outline and pins that integration holds, from the abstract of release 1.1
+VIEWS_DIE = 765.666 129.600
+VIEWS_PINS = flow/frozen_pins.txt
+
 .PHONY: views
 views: $(VIEWS)
 	@for view in $(VIEWS); do \
 	  if [ ! -s $$view ]; then echo "views: FAIL $$view is missing or empty"; exit 1; fi; \
 	  printf "views: %-40s %12d bytes\n" $$view $$(stat -c %s $$view); \
 	done
-	@python3 scripts/check_lef.py --lef $(VIEWS_DIR)/upc.lef --summary $(VIEWS_LEF_SUMMARY)
+	@python3 scripts/check_lef.py --lef $(VIEWS_DIR)/upc.lef --summary $(VIEWS_LEF_SUMMARY) \
+	  --size $(VIEWS_DIE) --pins $(VIEWS_PINS)
 
 # Figures for the integration notes
 # From a whole sign-off run, the abstract's summary, the scan chain record and

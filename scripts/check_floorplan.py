@@ -10,6 +10,11 @@ SRAM = "fakeram7_256x256"
 SIDE_PORTS = ("clk", "rst_n", "pclk", "presetn")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ROW_NORTH_OF_MIDDLE_UM = 5.4
+UTILIZATION = 0.56
+ASPECT = 6.0
+
+# Outline at the RTL freeze, as integration holds it
+FROZEN_DIE_UM = (765.666, 129.600)
 
 failures = []
 
@@ -132,6 +137,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", default="signoff/upc.limits.toml")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--pins", default="flow/frozen_pins.txt", help="pin table of the frozen outline")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -140,27 +146,33 @@ def main():
     print(f"check_floorplan: read {len(components)} components, {len(design['nets'])} nets", flush=True)
 
     # Settings of the flow
-    utilization = float(read_setting(f"{args.flow}/floorplan.tcl", "utilization"))
-    aspect = float(read_setting(f"{args.flow}/floorplan.tcl", "aspect"))
+    die_setting = (float(read_setting(f"{args.flow}/floorplan.tcl", "die_width")),
+                   float(read_setting(f"{args.flow}/floorplan.tcl", "die_height")))
     keepout = float(read_setting(f"{args.flow}/floorplan.tcl", "keepout"))
     channel = float(read_setting(f"{args.flow}/floorplan.tcl", "channel_width"))
     limits = open(args.limits).read()
     top_layer = re.search(r'^top_layer = "(\S+)"', limits, re.M).group(1)
     top_supply = re.search(r'^top_supply_layer = "(\S+)"', limits, re.M).group(1)
-    report("settings", utilization == 0.56 and aspect == 6.0,
-           f"utilization {utilization}, aspect {aspect}, keep-out {keepout} um, channel {channel} um")
+    report("settings", all(abs(a - b) < 0.0005 for a, b in zip(die_setting, FROZEN_DIE_UM)),
+           f"die {die_setting[0]:.3f} x {die_setting[1]:.3f} um against {FROZEN_DIE_UM[0]:.3f} x "
+           f"{FROZEN_DIE_UM[1]:.3f} um at the RTL freeze, keep-out {keepout} um, channel {channel} um")
     layers = re.search(r"set_routing_layers -signal M(\d)-M(\d)", open(f"{args.flow}/place.tcl").read())
     report("routing layers", layers is not None and f"M{layers.group(2)}" == top_layer,
            f"signal M{layers.group(1)}-M{layers.group(2)} against top layer {top_layer}" if layers else "no set_routing_layers")
 
     # Outline
+    die = design["die"]
+    die_size = (die[2] - die[0], die[3] - die[1])
+    report("die", die[:2] == [0.0, 0.0] and all(abs(a - b) < 0.0005 for a, b in zip(die_size, FROZEN_DIE_UM)),
+           f"{die_size[0]:.3f} x {die_size[1]:.3f} um ({die_size[0] * die_size[1]:.0f} um2), "
+           f"{FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f} um at the RTL freeze")
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     cell_area, macro_area = netlist_area(args.netlist, masters)
     first_utilization = (cell_area + macro_area) / (core_width * core_height)
-    report("outline", abs(core_width / core_height - aspect) < 0.3 and abs(first_utilization - utilization) < 0.01,
+    report("outline", abs(core_width / core_height - ASPECT) < 0.3 and abs(first_utilization - UTILIZATION) < 0.01,
            f"core {core_width:.2f} x {core_height:.2f} um ({core_width / core_height:.2f}:1), "
            f"synthesized cells and macros at {100 * first_utilization:.1f}%")
     # Fillers (class CORE SPACER) only close the rows of a routed layout.
@@ -212,7 +224,6 @@ def main():
            + (f", such as {intruders[0]}" if intruders else ""))
 
     # Pins
-    die = design["die"]
     misplaced = []
     for name, (layer, x, y) in design["pins"].items():
         if name in ("VDD", "VSS"):
@@ -231,6 +242,18 @@ def main():
                 misplaced.append(name)
         else:
             misplaced.append(name)
+    frozen = {}
+    for line in open(args.pins):
+        if line.strip() and not line.startswith("#"):
+            name, layer, x1, y1, x2, y2 = line.split()
+            frozen[name] = (layer, (float(x1) + float(x2)) / 2, (float(y1) + float(y2)) / 2)
+    moved = [name for name, (layer, x, y) in design["pins"].items() if name not in ("VDD", "VSS") and
+             (name not in frozen or frozen[name][0] != layer or x is None
+              or abs(frozen[name][1] - x) > 0.0005 or abs(frozen[name][2] - y) > 0.0005)]
+    moved += [name for name in frozen if name not in design["pins"]]
+    report("frozen pins", bool(frozen) and not moved,
+           f"{len(frozen)} pins in {args.pins}, {len(moved)} elsewhere or missing"
+           + (f", such as {moved[0]}" if moved else ""))
     report("pin sides", not misplaced, f"{len(design['pins'])} pins, {len(misplaced)} off their side"
            + (f", such as {misplaced[0]}" if misplaced else ""))
 

@@ -327,6 +327,18 @@ def summarize(macro, path):
     return summary
 
 
+def pin_table(macro):
+    """Signal pin shapes, one line each, in a fixed order."""
+    lines = []
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            units = macro["units"]
+            lines.append(f"{name} {layer} {x1 / units:.3f} {y1 / units:.3f} {x2 / units:.3f} {y2 / units:.3f}")
+    return sorted(lines)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -334,6 +346,11 @@ def main():
     parser.add_argument("--cover-layers", nargs="+", default=COVER_LAYERS)
     parser.add_argument("--cutout-margin", type=float, default=CUTOUT_MARGIN_UM,
                         help="how far in microns a cut-out may reach beyond its pin")
+    parser.add_argument("--size", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="size in microns that the abstract must have")
+    parser.add_argument("--pins", help="pin table that the signal pins must match")
+    parser.add_argument("--write-pins", help="write the signal pins as a table to this file")
+    parser.add_argument("--pins-note", default="", help="line that names the layout in the written table")
     args = parser.parse_args()
 
     try:
@@ -383,6 +400,38 @@ def main():
     else:
         rules = ", ".join(f"{pattern} {edge}" for pattern, edge in EDGE_RULES)
         progress(f"every signal pin is on its edge ({rules})")
+
+    # Size and pins against the frozen outline
+    table = pin_table(macro)
+    if args.size:
+        width, height = summary["width_um"], summary["height_um"]
+        if abs(width - args.size[0]) > 0.0005 or abs(height - args.size[1]) > 0.0005:
+            failures.append(f"size {width:.3f} x {height:.3f} um, not {args.size[0]:.3f} x {args.size[1]:.3f} um")
+        else:
+            progress(f"size is {args.size[0]:.3f} x {args.size[1]:.3f} um as required")
+    if args.pins:
+        try:
+            wanted = [line.rstrip("\n") for line in open(args.pins) if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            wanted = None
+            failures.append(f"cannot read the pin table: {error}")
+        if wanted is not None:
+            missing = sorted(set(wanted) - set(table))
+            extra = sorted(set(table) - set(wanted))
+            if not wanted or missing or extra:
+                failures.append(f"pin shapes differ from {args.pins}: {len(missing)} missing, {len(extra)} new"
+                                + "".join(f"; missing {line}" for line in missing[:3])
+                                + "".join(f"; new {line}" for line in extra[:3]))
+            else:
+                progress(f"all {len(table)} signal pin shapes match {args.pins}")
+    if args.write_pins:
+        with open(args.write_pins, "w") as output:
+            output.write("# Signal pin shapes of an abstract, written by scripts/check_lef.py --write-pins\n")
+            if args.pins_note:
+                output.write(f"# {args.pins_note}\n")
+            output.write("# pin layer x1 y1 x2 y2 (um)\n")
+            output.write("\n".join(table) + "\n")
+        progress(f"{len(table)} signal pin shapes written to {args.write_pins}")
 
     # Obstructions
     progress(f"obstructed layers: {' '.join(summary['obstructed_layers']) or 'none'}")
