@@ -103,6 +103,28 @@ dict for {bank pair} $srams {
   }
 }
 
+# Free the chain select registers
+# Each bank's select registers launch the accumulate and drain chains, which
+# cross up to three banks to the center and are the block's worst paths. The
+# builder balanced them against the bank's gated registers, three buffers
+# below the tap on leaves of their own, and a trial launched bank 1's 175 ps
+# after the capturing registers in the center (-88 ps at global route). They
+# are hung on the bank taps once the tree stands, since their own inputs come
+# from the bank's command registers beside them.
+set chain_selects {}
+dict for {bank prefix} $bank_prefixes {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first ${prefix}select_accumulate $name] == 0 || [string first ${prefix}select_drain $name] == 0} {
+      [$inst findITerm CLK] disconnect
+      dict lappend chain_selects $bank $inst
+    }
+  }
+}
+if {[llength [concat {*}[dict values $chain_selects]]] != 16} {
+  error "clock: found [llength [concat {*}[dict values $chain_selects]]] chain select registers, expected 16"
+}
+
 # Hand-built part of the tree
 # The trunk runs from the west pin to the center of the strip in hops of
 # about 96 um. In three hops, the 128 um hop along the narrower north strip
@@ -276,6 +298,13 @@ dict for {bank pair} $srams {
   }
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
     -location [list [dict get $channel_x $bank] [expr {$row_top + 1.0}]] -buffer_name clock_sram_bank$bank
+}
+
+# Hang the chain select registers on their taps
+dict for {bank flops} $chain_selects {
+  foreach flop $flops {
+    [$flop findITerm CLK] connect [dict get $nets clock_tap_bank$bank]
+  }
 }
 
 # Legalize the tree

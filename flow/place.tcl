@@ -74,6 +74,32 @@ foreach cell [get_fanin -to [get_ports in_ready] -only_cells] {
   if {$inst eq "NULL" || [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
   lappend ready_cells [get_full_name $cell]
 }
+
+# Split the refusal's inputs again
+# Setup repair can rebuffer a port buffer's net and hang a register of the
+# input stage straight on it. That net is kept below, so hold repair could not
+# pad the register, which stands on a late leaf of the tree (52 ps of hold
+# short at FF in a trial). Loads off the path go behind a buffer of their own.
+set moved 0
+foreach port [get_ports {in_valid in_token* in_chunk*}] {
+  set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"]]
+  set net [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction==output"]]
+  set name [regsub -all {[^A-Za-z0-9]} [get_full_name $port] _]
+  set other_loads [lmap pin [get_pins -of_objects $net -filter "direction==input"] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$cell in $ready_cells || [string match "${name}_branch*" $cell]} continue
+    set pin
+  }]
+  if {![llength $other_loads]} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $other_loads \
+    -buffer_name ${name}_side -net_name ${name}_side
+  incr moved [llength $other_loads]
+}
+if {$moved} {
+  detailed_placement
+}
+puts "place: $moved loads moved off the port nets of the in_ready path"
+
 set_dont_touch [get_cells $ready_cells]
 puts "place: [llength $ready_cells] cells of the in_ready path kept"
 
