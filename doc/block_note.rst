@@ -193,13 +193,13 @@ the static IR drop of each rail with the supplies ideal at the block's M9 pins.
    * - SRAMs (estimate)
      - 133.1
    * - Combinational logic
-     - 33.2
+     - 32.1
    * - Registers
-     - 17.2
+     - 16.7
    * - Clock trees
-     - 8.4
-   * - Total (8.80 us of the long workload, 1,689 nJ)
-     - 192.0
+     - 8.3
+   * - Total (8.80 us of the long workload, 1,674 nJ)
+     - 190.3
    * - of which leakage
      - 2.4
 
@@ -210,10 +210,10 @@ the static IR drop of each rail with the supplies ideal at the block's M9 pins.
      - Worst drop
      - Limit
    * - ``VDD``
-     - 1.81% (12.6 mV), at the row input's port buffers on the north edge
+     - 1.75% (12.3 mV), at the row input's port buffers on the north edge
      - 3%
    * - ``VSS``
-     - 2.10% (14.7 mV), at the same place
+     - 2.08% (14.5 mV), at the same place
      - 3%
 
 Release 1.0's release run gave 188.6 mW and 1.05% and 1.10%. The drop is now highest at the port buffers

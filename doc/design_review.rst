@@ -26,8 +26,9 @@ protocol model (``make model``) or the layout run that covers the row, and says 
    * - DR-2
      - A registered ``out_ready`` repeats or drops words, or halves the output rate.
      - serious
-     - ``out_ready`` drives the output register's load and the buffer's pop directly, and the credit
-       returns on the transfer edge, so six entries cover the loop.
+     - ``out_ready`` drives the output register's load and the buffer's pop directly. The credit returns
+       when a word moves to the output register, so the six entries and the output register hold up to
+       seven words that have been read and not yet taken, and the drain still sends one word per cycle.
      - Bench runs ``workload`` (one word per cycle) and ``out_stall`` (every word once, in order).
    * - DR-3
      - With one expert per token, each 1,024-beat tile takes about 1,036 cycles (98.8%).
@@ -149,6 +150,15 @@ protocol model (``make model``) or the layout run that covers the row, and says 
      - ENABLE resets to 1. After ``presetn`` alone the main domain keeps its copy and ``in_ready`` until
        the resent configuration arrives; only ``rst_n`` holds ``in_ready`` low for the transfer.
      - Bench run ``reset_apb`` (traffic continues across the reset).
+   * - R2-5
+     - A configuration request raised before the clear sweep after ``rst_n`` ended carries the data of its
+       launch. Writes made while it waits only queue behind it, so the main domain opened ``in_ready`` and
+       started drains on the older copy until the next transfer arrived.
+     - serious
+     - A configuration request first seen before the sweep ended is acknowledged without effect, and the
+       main domain asks for the configuration again.
+     - Bench run ``stale_config`` (writes inside the sweep, and right after ``presetn`` with ``rst_n`` at
+       once); it failed on release 1.1's RTL.
 
 Not changed: deriving the outline from the macro row (about 850 by 121 um, 7:1) was not taken, because the
 requirements fix the shape at about 6:1 and the utilization at 56%, and the middle row with 20 um channels

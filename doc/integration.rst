@@ -110,19 +110,19 @@ budgets count from it.
    * - ``clk``
      - 847 ps, 10 ns in scan shift
      - ``BUFx4_ASAP7_75t_R``
-     - 581.6 ps
-     - 450.4 ps
-     - 376.7 ps
+     - 579.2 ps
+     - 446.1 ps
+     - 371.1 ps
    * - ``pclk``
      - 10 ns
      - ``BUFx4_ASAP7_75t_R``
-     - 133.7 ps
-     - 94.3 ps
-     - 72.6 ps
+     - 130.6 ps
+     - 95.8 ps
+     - 77.0 ps
 
 Drive each clock pin from a buffer no weaker than the one in the table. The registers behind the ports are
-clocked within 30.8 ps of the mean arrival of ``clk`` at SS and 31.0 ps at FF, and the worst clock pin slew
-at TT is 53.4 ps. The Liberty models carry the insertion delay of their own build's tree as clock tree path
+clocked within 25.6 ps of the mean arrival of ``clk`` at SS and 29.4 ps at FF, and the worst clock pin slew
+at TT is 52.4 ps. The Liberty models carry the insertion delay of their own build's tree as clock tree path
 arcs on ``clk`` and ``pclk``, so a tool that balances against the models uses the figures of the views it
 reads.
 
@@ -222,29 +222,29 @@ block output to hold until that arrival.
      - Worst hold slack
      - Where
    * - From any input pin
-     - 8.5 ps
-     - At least the block's worst hold, a scan chain hop in bank 1. The worst path reported from a pin
-       is ``apb_sel`` to ``u_apb.u_bus.busy``, at 11.9 ps
+     - 9.6 ps
+     - At least the block's worst hold, a scan chain hop. The worst path reported from a pin starts at
+       ``apb_addr[3]``, at 11.9 ps
    * - To ``out_*``
-     - 77.2 ps
-     - ``out_data[86]``
+     - 41.7 ps
+     - ``out_data[23]``
    * - To ``in_ready``
-     - 94.1 ps
+     - 22.8 ps
      - ``in_ready``
    * - To ``apb_rdata``, ``apb_ready``, ``apb_slverr``
-     - 53.2 ps
-     - ``apb_rdata[16]``
+     - 54.8 ps
+     - ``apb_rdata[5]``
    * - To ``scan_out``
-     - 81.7 ps
-     - ``scan_out[1]``
+     - 82.9 ps
+     - ``scan_out[0]``
 
 Sign-off reports only the worst path at each endpoint, so a path from an input pin to an endpoint whose
 worst path starts inside the block is known only to keep the block's worst hold. The slacks include the
 block's hold uncertainty of 8 ps. Leave this margin on the tile's side at FF, where it is smallest:
 
-* At an input, the data from a launching register of the tile may arrive at most 8.5 ps before the block's
+* At an input, the data from a launching register of the tile may arrive at most 9.6 ps before the block's
   mean clock arrival. The tile's minimum delay from that register's clock to the pin must therefore cover
-  how far its clock leads the block's mean arrival, less 8.5 ps.
+  how far its clock leads the block's mean arrival, less 9.6 ps.
 * At an output, a capturing register of the tile may be clocked after the block's mean arrival by at most
   the slack in the table less its own hold time.
 
@@ -379,9 +379,9 @@ from the south edge to the north edge, 1.6 um wide at a pitch of 21.6 um, the fi
 x = 4.28 um and the first ``VDD`` strap at x = 7.48 um (views, release run). Each rail also has six pin shapes
 on M8 at the west edge and six at the east edge. M8 and M9 carry only the grid.
 
-The block takes 188.6 mW at TT (0.7 V) on the long workload (``test=workload``, 8.80 us in functional mode),
-about 269 mA on each rail (sign-off, release run). Of this, 133.1 mW is the SRAMs, 30.5 mW combinational
-logic, 16.4 mW registers and 8.5 mW the clock trees. The SRAM figure rests only on what the macro's Liberty
+The block takes 190.3 mW at TT (0.7 V) on the long workload (``test=workload``, 8.80 us in functional mode),
+about 272 mA on each rail (sign-off, release run). Of this, 133.1 mW is the SRAMs, 32.1 mW combinational
+logic, 16.7 mW registers and 8.3 mW the clock trees. The SRAM figure rests only on what the macro's Liberty
 and the sign-off configuration (5 mW per macro) state, so power and IR drop are estimates. Glitch power is
 left out, because the activity comes from a simulation without cell delays.
 
@@ -392,11 +392,11 @@ left out, because the activity comes from a simulation without cell delays.
      - Worst drop inside the block
      - Left for the tile's grid within 3%
    * - ``VDD``
-     - 1.05% (7.34 mV)
-     - 1.95% (13.7 mV)
+     - 1.75% (12.3 mV)
+     - 1.25% (8.7 mV)
    * - ``VSS``
-     - 1.10% (7.71 mV)
-     - 1.90% (13.3 mV)
+     - 2.08% (14.5 mV)
+     - 0.92% (6.5 mV)
 
 The specification allows the block 3% per rail. Sign-off feeds each rail over its 108 M9 pin shapes at the
 full supply, so the drop of the tile's grid up to those pins adds to the figures above. If the block's
@@ -467,11 +467,13 @@ prints the figures of these notes from a whole sign-off run and that summary, an
      - Nothing of the block's own. They name the block's inner registers, so they serve only with its
        netlist
 
-In the views of the release run each timing model session timed the block on its own extraction at
-setup +5.5 ps and hold +27.9 ps at SS, and at setup +208.1 ps and hold +9.4 ps at FF. The LEF check found
-706 pins (704 signal pins and the two rails) of 767.448 by 129.600 um, 285 on the north edge, 269 on the
-south edge and 150 on the west edge, and M1 to M9 obstructed, of which it checks M1 to M7 over the whole
-block.
+In the views of the release run the timing model sessions printed worst slacks of -64.6 ps setup and
+-36.5 ps hold at SS, and +23.6 ps setup and -22.1 ps hold at FF, on their own extraction. These sessions read
+the model SDC as it stands, without the flow's restated ``in_ready`` budgets, so their worst figures are
+not sign-off's. The setup figure at SS and the hold figure at FF are ``in_ready``'s in the router's
+reading, which takes the early arrival of the reference register at the output end. The LEF check found 706 pins (704 signal pins and the two rails) of 765.666 by
+129.600 um, 285 on the north edge, 269 on the south edge and 150 on the west edge, and M1 to M9 obstructed,
+of which it checks M1 to M7 over the whole block.
 
 Note the following limits of the views:
 

@@ -269,7 +269,8 @@ at one word per cycle beside it. Beats of one bank in well-formed rows are eight
 never refused for a word or a bank.
 
 The sizing parameter ``LANES`` in ``upc_pkg`` is 16 or 8. At 8 lanes a beat takes two cycles, so the peak
-rate is one beat every two cycles. Results are the same at both sizes.
+rate is one beat every two cycles, and the drain beside such a fill sends one word every two cycles (one word
+per cycle with no rows coming in). Results are the same at both sizes.
 
 Latency
 -------
@@ -292,8 +293,10 @@ APB
 ---
 
 The APB port follows APB3 (``PREADY`` and ``PSLVERR``) on ``pclk``. ``apb_ready`` and ``apb_rdata`` come
-from flops. Accesses to CONTROL, TOKEN_COUNT and STATUS complete in the first access cycle. Counter reads
-go to the ``clk`` domain and take wait states. ``apb_addr`` is a byte address, and bits 1 and 0 are
+from flops. Every access completes in the first access cycle, except a counter read while READY is 1 and an
+access in the cycles after ``presetn`` ends. Counter reads go to the ``clk`` domain and take 5 to 14 wait
+states at the functional clocks and 17 to 19 at ``clk`` = 3 ``pclk``, and a read that starts right after
+``presetn`` ends takes up to 23 (59 at ``clk`` = 3 ``pclk``). ``apb_addr`` is a byte address, and bits 1 and 0 are
 ignored.
 
 .. list-table:: APB ports
@@ -396,16 +399,19 @@ by ``rst_n`` only. A read of any other offset, or a write to a read-only registe
 ``apb_slverr`` and reads zero. A write of a token count outside 1 to 128 completes with ``apb_slverr`` and
 changes nothing. The whole 32-bit value is checked, so 0x140 is refused too.
 
-STATUS bits come from the ``clk`` domain, each through its own synchronizer, so they lag by a few cycles.
+READY, CLEARING, FILL_TILE and DRAIN_BUSY come from the ``clk`` domain, each through its own synchronizer,
+so they lag by a few cycles. CONFIG_PENDING is kept in the ``pclk`` domain.
 Counter events pass one register before they count, so a counter lags its event by one ``clk`` cycle.
 READY is 1 when the ``clk`` domain is out of reset, its clear sweep is done and it holds a configuration.
 CLEARING is 1 during the clear sweep. FILL_TILE is the tile being filled. DRAIN_BUSY is 1 while a tile
-drains or waits to drain. CONFIG_PENDING is 1 while a configuration is on its way to the ``clk`` domain: after a write of CONTROL or
+drains or waits to drain. It falls at the drain's last zero-write, when up to seven words of the tile can
+still wait at the output. CONFIG_PENDING is 1 while a configuration is on its way to the ``clk`` domain: after a write of CONTROL or
 TOKEN_COUNT, after ``presetn``, and when the ``clk`` domain asks for it after ``rst_n``.
 
 The configuration lives in the ``pclk`` domain, and the ``clk`` domain holds a copy. After a write of
 CONTROL or TOKEN_COUNT, the whole configuration is sent to the ``clk`` domain. A change of ENABLE reaches
-``in_ready`` within about four ``pclk`` cycles plus four ``clk`` cycles. A new token count applies to the
+``in_ready`` within about four ``pclk`` cycles plus four ``clk`` cycles. A write made while an earlier
+configuration is still on its way is sent when that transfer ends, so it can take about twice as long. A new token count applies to the
 next drain that starts after it has arrived, and a drain that has started keeps its count.
 
 A counter read waits for the ``clk`` domain to answer. If READY, as synchronized into ``pclk``, is 0 when
@@ -423,14 +429,22 @@ Resets of one domain
      - Outcome
    * - ``rst_n`` alone
      - ``in_ready`` and ``out_valid`` fall one cycle before the logic behind them resets, so no beat or word
-       is transferred while that logic is in reset. Every beat in flight, every word in the output buffer and
-       the contents of both tiles are dropped, and the counters are cleared. The APB registers keep their
-       values. After ``rst_n`` ends, the engine writes zero to every word (256 cycles), the ``pclk`` domain
-       sends the configuration again, and ``in_ready`` rises once it has arrived. The fill tile is tile 0.
+       is transferred while that logic is in reset. A beat or word can still be transferred at the first
+       three ``clk`` edges after ``rst_n`` falls (four, when the fall comes too close to the first edge to be
+       sampled there). After that ``in_ready`` and ``out_valid`` are low, and a beat taken before is dropped
+       with the rest. Every beat in flight, every word in the output buffer and the contents of both tiles are
+       dropped, and the counters are cleared. The APB registers keep their values. After ``rst_n`` ends, the
+       engine writes zero to every word (256 cycles), the ``pclk`` domain sends the configuration again, and
+       ``in_ready`` rises once it has arrived. A configuration that was on its way when ``rst_n`` fell, or
+       that was sent during the sweep, is dropped and sent again after the sweep, so ``in_ready`` rises on
+       the configuration that the ``pclk`` domain holds then. The fill tile is tile 0.
    * - ``presetn`` alone
      - ``apb_ready`` falls one cycle before the registers reset, so no access completes while they are in
-       reset. CONTROL and TOKEN_COUNT return to their reset values, and the configuration is sent to the
-       ``clk`` domain again. Traffic keeps running meanwhile on the old copy, then on the defaults. An
+       reset. An access can still complete at the first three ``pclk`` edges after ``presetn`` falls (four,
+       when the fall comes too close to the first edge to be sampled there). After that ``apb_ready`` is low.
+       CONTROL and TOKEN_COUNT return to their reset values, and the configuration is sent to the
+       ``clk`` domain again. It arrives within 15 ``pclk`` cycles plus 12 ``clk`` cycles after ``presetn``
+       ends (104 to 114 ns at the functional clocks). Traffic keeps running meanwhile on the old copy, then on the defaults. An
        access that was waiting for the ``clk`` domain is abandoned, and the first counter read after the
        reset returns that counter's own value.
 

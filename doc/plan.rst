@@ -187,8 +187,11 @@ drain when its ``in_end`` beat issues and drains once that beat's write has land
 0 to 127 by chunk, sends the first N tokens rounded to BF16, zeroes every word and raises the count as each
 token's eight zero-writes land. Drains run one at a time in the order their tiles finished (R2-1).
 
-The drain reads only when the six-entry output buffer has a free entry, and the credit returns on the edge
-that takes a word, so the drain runs at one word per cycle while ``out_ready`` stays high. A 128-token tile
+The drain reads only when the six-entry output buffer has a free entry. The credit returns when a word moves
+from the buffer to the output register, so the six entries and the output register hold up to seven words
+that have been read and not yet taken. At 16 lanes the drain runs at one word per cycle while ``out_ready``
+stays high. At 8 lanes a drain beside a fill at the peak rate sends one word every two cycles (1,024 words in
+2,047 cycles), and one word per cycle with no rows coming in. A 128-token tile
 with two experts per token is 2,048 beats and drains in 1,024 cycles, half of the fill time. With one
 expert per token fill and drain take the same time, and the zeroed count lets the next fill of a tile start
 on tokens already zeroed (DR-3).
@@ -196,7 +199,7 @@ on tokens already zeroed (DR-3).
 Floorplan
 ---------
 
-The core area follows from the first synthesis:
+The core area was first derived from the synthesized area:
 
   core area = (standard cell area + 44,690 um2 of macros) / 0.56
 
@@ -208,10 +211,11 @@ bank's command, read and write registers. Neighbouring banks stand back to back,
 2 x 33.25 + 20 = 86.5 um wide, eight banks are 692 um, and the center column takes the remaining 94 um.
 Above and below the 84 um macro row are strips of (131 - 84) / 2 = 23.5 um.
 
-The first synthesis of the complete RTL gave 9,927 um2 of cells (68,742 cells), so the floorplan script
-derives a core of 765.29 by 127.44 um (6.0:1) and a center column of 73.3 um. The row stands 5.4 um north
-of the middle (y = 28.224 um), which leaves 27.1 um below it for the south strip and 16.3 um above it for
-the north strip. With the row in the middle, the south strip used 76% of its M4 tracks and the north strip
+The first synthesis of the complete RTL gave 9,927 um2 of cells (68,742 cells), from which the floorplan
+script derived the core of release 1.0. The outline is now held at release 1.1's (section "RTL freeze"): a core
+of 763.506 by 127.44 um (6.0:1) and a center column of 71.5 um. The row stands 5.4 um north of the middle
+(y = 28.224 um), which leaves 27.1 um below it for the south strip and 16.3 um above it for the north strip.
+With the row in the middle, the south strip used 76% of its M4 tracks and the north strip
 37% (run record "Third pass"). Center logic that does not fit the narrower column is placed in the strips
 beside banks 3 and 4.
 
@@ -307,16 +311,17 @@ macro. Synthesis maps to LVT and RVT, and SLVT is used only by timing repair, wi
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``73dc268``, the last commit that changed ``rtl/`` or ``design.json``. Release
-1.0 froze it at ``d9c7eac``. Its latency check then failed (beats held after acceptance took up to 17 cycles,
-and up to 429 while waiting for a token's release), and two commits changed the RTL for that reason:
-``2e6b13e`` refuses a beat at the row input instead of holding it, and ``73dc268`` moves the readiness
-pin's logic into a module that synthesis builds apart, for the port path's timing (run record "Row input
-to in_ready"). A later RTL change needs a reason from a report, a review or a failing test, named in its
-commit message.
+The RTL is frozen at commit ``5be74d3``, the last commit that changed ``rtl/`` or ``design.json``. Release
+1.0 froze it at ``d9c7eac`` and release 1.1 at ``73dc268``. Each later change named its reason: the latency
+check of release 1.0 failed, so ``2e6b13e`` refuses a beat at the row input instead of holding it and
+``73dc268`` moves the readiness pin's logic into a module that synthesis builds apart (run record "Row input
+to in_ready"). Bench run ``stale_config`` failed on release 1.1's RTL, so ``5be74d3`` drops a configuration
+request that was raised before the clear sweep ended and asks for the configuration again. A later RTL
+change needs a reason from a report, a review or a failing test, named in its commit message.
 
-The frozen RTL gives this outline in the final layout of release 1.0 (``make signoff`` in a clean clone of
-commit ``414d24f``, run record "Release 1.0"):
+The outline is held at release 1.1's, because integration holds that abstract. The floorplan script sets
+it as figures and places every pin from the pin table of release 1.1's abstract (``flow/frozen_pins.txt``),
+and the floorplan check and the abstract check fail when the die or a pin differs.
 
 .. list-table::
    :header-rows: 1
@@ -324,18 +329,15 @@ commit ``414d24f``, run record "Release 1.0"):
    * - Item
      - Figure
    * - Die
-     - 767.448 x 129.600 um, 99,461 um2 (0.0995 mm2), within the specification's goal of 99,500 um2
+     - 765.666 x 129.600 um, 99,230 um2 (0.0992 mm2), within the specification's goal of 99,500 um2
    * - Core
-     - 765.29 x 127.44 um (6.0:1), 97,528 um2, 1.08 um from the die edge on every side
+     - 763.506 x 127.44 um (5.99:1), 97,301 um2, 1.08 um from the die edge on every side
    * - Macros
      - sixteen ``fakeram7_256x256``, 44,688 um2, one row at y = 28.224 um, 5.4 um north of the middle
+   * - Pins
+     - 704 signal pins on M4 (west edge) and M5 (north and south edges), where release 1.1 put them
    * - Utilization
-     - 56.0% of the core at synthesis (cells and macros, the floorplan's setting), 58.9% placed, 60.7% in
-       the final layout with taps, scan, port buffers, repair and the clock tree (fillers aside; own
-       floorplan check)
-   * - Cells
-     - 68,742 synthesized; 100,326 standard cells in the final layout without taps, 109,067 with taps,
-       end caps and the SRAMs (fillers aside)
+     - 56.0% of the core at synthesis on the frozen RTL (cells and macros)
 
 Planned size
 ~~~~~~~~~~~~

@@ -332,3 +332,39 @@ cell area with taps and macros.
      - 0
      - 58,876 um2
      - Release 1.1, second attempt
+   * - Release run of release 1.1 (clean clone of ``c1e1220``)
+     - ECO and final
+     - +3.50 ps (+2.9 ps in sign-off)
+     - 0
+     - +9.85 ps (+9.6 ps in sign-off)
+     - 0
+     - 0
+     - 58,876 um2
+     - Release 1.1
+   * - Repaired RTL (``5be74d3``) in release 1.1's die and macro row, pins from the pin placer (working folder)
+     - tree, stopped before detailed routing
+     - +1.39 ps after the tree, -47.1 ps on global routes
+     - 0
+     - -82.1 ps after the tree, -28.9 ps on global routes
+     - 0
+     - not routed
+     - 58,003 um2
+     - Layout of the repaired RTL
+   * - The same with release 1.1's pins and the loads off the in_ready port nets (working folder)
+     - tree, stopped before detailed routing
+     - -17.7 ps after the tree, -88.2 ps on global routes
+     - -
+     - +3.8 ps after the tree, +7.6 ps on global routes
+     - 0
+     - not routed
+     - not read
+     - Layout of the repaired RTL
+   * - The same with the chain select registers on their bank taps (working folder, ``6b55bdf``)
+     - ECO and final
+     - -49.3 ps (-2.0 ps before the ECO)
+     - -593 ps
+     - +9.45 ps
+     - 0
+     - 0
+     - 58,761 um2
+     - Layout of the repaired RTL

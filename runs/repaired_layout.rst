@@ -1,0 +1,122 @@
+Layout of the repaired RTL
+==========================
+
+Bench run ``stale_config`` failed on release 1.1's RTL: after a short ``rst_n`` the clk domain opened
+``in_ready``, and started drains, on a configuration request that had been raised before the clear sweep
+ended and carried the data of its launch, although newer writes were already held in the pclk domain.
+Commit ``5be74d3`` drops such a request and asks for the configuration again. The outline is held at
+release 1.1's from then on (die 765.666 x 129.600 um, macro row at y = 28.224 um, every pin from the pin
+table of release 1.1's abstract). This record covers the first layouts of that RTL. None of them is closed,
+and release 1.1 (commit ``c1e1220``) remains the signed-off layout.
+
+The bench run
+-------------
+
+The run writes CONTROL or TOKEN_COUNT inside the clear sweep after a short ``rst_n``, or right after
+``presetn`` with ``rst_n`` following at once, and checks ``in_ready`` for 2,000 cycles after the sweep and
+the length of the tile sent. On release 1.1's RTL it failed all four checks at 16 lanes, at 8 lanes and in
+the four-state simulator (``make sim``, ``make sim-lanes8``, ``make sim-four-state``):
+
+.. code-block:: text
+
+   BENCH FAIL stale_config cycle 2177: ENABLE 0 written during the sweep: in_ready rises 263 cycles after
+     rst_n on a stale configuration, high in 68 of the 2000 cycles, 68 beats accepted
+   BENCH FAIL stale_config cycle 3595: sequence 2: tile sent as 800 words, out_end on word 800 (token 99
+     chunk 7); expected 40 words, out_end on token 4 chunk 7
+
+At 8 lanes the first line reads 34 beats. On ``5be74d3`` the run passes in all three, beside the ten other
+runs, and sign-off's function checks (lock, design, bench, coverage) passed on it.
+
+Outline and pins
+----------------
+
+The floorplan derived the core from the synthesized area, and the repaired netlist is 28 um2 smaller. With
+the die set as figures, the macro row came out one M4 track low (y = 28.176 um), because its derived height
+fell on a rounding tie, so the row is now set as a figure too. The pin placer then moved 653 of the 704
+signal pins, so every pin is placed from ``flow/frozen_pins.txt``. The floorplan of the repaired netlist then
+gives the same 704 pin positions as release 1.1. The floorplan check now fails on a die other than
+765.666 x 129.600 um and on any pin off the table, and the abstract check of ``make views`` on a LEF of
+another size or with other pin shapes. Each was seen to fail on a bad input.
+
+Runs
+----
+
+.. list-table:: Layouts of the repaired RTL (working folder, 8 threads)
+   :header-rows: 1
+
+   * - Run
+     - After the tree, setup / hold
+     - Global routes, setup / hold
+     - Final, setup / hold
+   * - Release 1.1's RTL and flow (rebuild of ``c1e1220``)
+     - +3.2 / +10.0 ps
+     - -29.3 / +8.9 ps
+     - +3.5 / +9.9 ps
+   * - Repaired RTL, pins from the pin placer
+     - +1.4 / -82.1 ps
+     - -47.1 / -28.9 ps
+     - not routed
+   * - Release 1.1's pins, loads off the ``in_ready`` port nets
+     - -17.7 / +3.8 ps
+     - -88.2 / +7.6 ps
+     - not routed
+   * - Chain select registers on their bank taps (``6b55bdf``)
+     - +2.0 / +10.0 ps
+     - -41.5 / +7.2 ps
+     - -49.3 / +9.5 ps (-2.0 / +5.4 ps before the ECO)
+
+Setup is at SS and hold at FF, in the router's reading.
+
+**Hold at the input stage.** In the first run hold repair could not reach ``u_in.port_word_token[3:0]``
+(-82 ps after the tree). Setup repair at placement had hung these registers straight on a port net of the
+``in_ready`` path, which the flow keeps from placement on, and their leaf of the center tree stands about
+50 ps after the mean arrival that the input budget counts from. The flow now moves every load that is not
+on the path behind a buffer of its own before the path is kept.
+
+**The chains.** The next run missed setup on the accumulate and drain chains, the block's worst paths in
+release 1.1 too. The tree builder had balanced each bank's select registers against the bank's gated
+registers, three buffers below the bank tap on leaves of their own, so bank 1's select register was clocked
+at 780 ps on global routes, 175 ps after the registers in the center that capture the chain. The flow now
+frees the 16 select registers before the tree and hangs them on their taps after it, which gained about
+46 ps on global routes.
+
+**The ECO.** Detailed routing and its repair brought setup to -2.0 ps. The ECO then cut 25 routed nets
+over 150 um in its first round, with 22 to 137 ps of slack, and 3 nets in its second round that had been
+made by the first round's cuts and had -100 to -134 ps already. Most cuts stand where the chains enter
+the center column (x = 348 um). The paths through six of the cuts (``wire_cut22`` to ``wire_cut27``) ended
+between -53 and -87 ps:
+
+.. code-block:: text
+
+   eco: wire_cut25 on net53232 (159.5 um) at 348.3 57.9, 1 loads moved, slack -116.5 ps
+   eco: slack through wire_cut24 after the cuts -84.8 ps
+   eco: timing after the ECO
+   worst slack max -49.32 at SS
+   worst slack min 9.45 at FF
+
+On the worst path after the ECO, bank 2's select net runs through 23 buffers and inverters in series from
+its register to the chain gate, 525 ps at SS, which leaves the chain little room for the cuts.
+
+Own checks on this build
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-vt``
+     - PASS, SLVT 21.34% of 97,920 cells, no SLVT among the SRAM input registers
+   * - ``make check-wire-length``
+     - FAIL, 3 nets over 150 um, the longest a clock leaf net of the center tree at 199.6 um
+   * - Floorplan check on the placed design
+     - PASS, die 765.666 x 129.600 um and every pin on the table
+
+Sign-off was not run on this build, and the other own checks were not run on it.
+
+Open
+----
+
+The layout is not closed, and the pending list names the setup miss and the wire length miss. The next
+steps that these runs point to are keeping the ECO from cutting a net whose path already misses setup, and
+shortening the select nets of the chains.

@@ -18,46 +18,50 @@ and the output on the south.
 
 ## Status
 
-**Release 1.1 is commit `c1e1220`.** `make signoff` from a clean clone of it ended **SIGNOFF PASS** (28 checks)
-and every own check passed: latency 9 cycles for every beat, wire length (longest 149.1 um), SLVT 23.99%,
-clock, scan, four-state, both equivalence proofs, floorplan (run record "Release 1.1"). Setup +2.9 ps at SS,
-hold +9.6 ps at FF, the path to `in_ready` +4.7 ps at SS, clock pin slew at TT 52.4 ps. Sign-off's
-`--release` run on the same layout failed its record check only (cell area 2.3% off the second attempt's
-record, which was the committed one); this run's record is now committed, and a release run against it is
-still to be made. The table below still gives the second attempt's sign-off figures where it names that run;
-the run record "Release 1.1" gives the release run's.
+**Release 1.1 is commit `c1e1220`, and it is still the signed-off layout.** `make signoff` from a clean
+clone of it ended **SIGNOFF PASS** (28 checks) and every own check passed: latency 9 cycles for every beat,
+wire length (longest 149.1 um), SLVT 23.99%, clock, scan, four-state, both equivalence proofs, floorplan (run
+record "Release 1.1"). Sign-off's `--release` run on that layout failed its record check only, against the
+second attempt's record, which was then committed; no release run has been made against the present record.
 
-Every figure in the table comes from the second attempt at release 1.1, `make signoff` in a clean clone of
-commit `9107559` with `build/` linked to an empty folder (run record "Release 1.1, second attempt"), unless
-the row names another run.
+**Open since release 1.1.** Bench run `stale_config` found that after a short `rst_n` the engine could open
+`in_ready`, and start a drain, on a configuration older than one already written. Commit `5be74d3` repairs
+the RTL, and the outline is now held at release 1.1's die and pins. The run passes on the repaired RTL at 16
+and 8 lanes and in the four-state simulator, with sign-off's lock, design, bench and coverage checks and the
+latency check (30,444 beats, all exactly 9 cycles). No layout of the repaired RTL has closed yet: the flow's
+build at commit `6b55bdf` ends at -49.3 ps of setup at SS after the ECO and leaves 3 nets over 150 um (run
+record "Layout of the repaired RTL"), and `signoff/pending` lists both. Sign-off has not been run on it.
+
+Every figure in the table comes from the release run of release 1.1, `make signoff` in a clean clone of
+commit `c1e1220` with `build/` linked to an empty folder (run record "Release 1.1"), unless the row names
+another run.
 
 | Target | Specification | Measured | Run and source | State |
 |---|---|---|---|---|
-| Accept-to-write latency | at most 10 cycles | every one of 30,379 beats of the ten bench runs written exactly 9 cycles after acceptance (exactly 10 at 8 lanes, by `make check-latency LATENCY_LANES=8` on the same RTL) | `make check-latency` | met |
+| Accept-to-write latency | at most 10 cycles | every one of 30,379 beats of the ten bench runs of release 1.1 written exactly 9 cycles after acceptance (exactly 10 at 8 lanes, by `make check-latency LATENCY_LANES=8` on the same RTL); on the repaired RTL all 30,444 beats of the eleven runs, exactly 9 (working folder) | `make check-latency` | met |
 | Throughput, long workload | 1 beat per cycle | 1.0 on the long workload and with one expert per token | sign-off: bench | met |
-| Main clock at SS, with OCV | 847 ps | worst setup +5.6 ps at SS (+43.1 at TT, +62.7 at FF), on the path from `in_token[1]` to `in_ready` | sign-off: slack | met |
-| Hold, both modes, every corner | met | worst hold +6.4 ps at FF in func and in shift, +18.8 ps at SS, +15.5 ps at TT | sign-off: slack | met |
-| Path from the row inputs to `in_ready` | within both row budgets, no exception | +5.6 ps at SS in sign-off; +4.3 ps at placement; XNOR2, NOR2, AND4, AOI21, AO31 between the port buffers | sign-off: slack; placement report of the flow | met |
-| SLVT share | at most 28% | 23.98% of 97,091 cells; no register in SLVT | `make check-vt` | met |
-| Wire length between drivers | at most 150 um | no net over 150 um; longest 149.5 um (release 1.0: 4 nets, 158.2 um) | `make check-wire-length` | met |
-| Clock pin slew at TT | at most 60 ps | 91.5 ps at 56 of 17,447 register clock pins (banks 2 and 6) | sign-off: clocks | **missed**; the flow is fixed for the third attempt |
-| Clock tree | SRAMs one buffer early | every SRAM clocked at least 37.6 ps before its registers at SS and 18.1 ps at FF | `make check-clock` | met |
-| Outline and utilization | about 6:1, 56% | die 765.666 x 129.600 um (99,231 um2); core 763.51 x 127.44 um (5.99:1); 56.0% at synthesis, 60.8% placed | `make check-floorplan` | met |
-| Die area (goal) | at most 99,500 um2 | 99,231 um2 | sign-off: goals | met |
-| Cells | about 80,000 placed | 68,526 synthesized; 97,091 standard cells without taps in the final layout (105,832 with taps, end caps and SRAMs) | `make cell-kinds` | 21% over the plan's first estimate, planned size corrected in the plan |
+| Main clock at SS, with OCV | 847 ps | worst setup +2.9 ps at SS (+42.5 at TT, +62.5 at FF), on the accumulate chain from bank 7 to `u_fwd.read_word[202]` | sign-off: slack | met |
+| Hold, both modes, every corner | met | worst hold +9.6 ps at FF in func and in shift (a scan chain hop), +23.4 ps at SS, +15.9 ps at TT | sign-off: slack | met |
+| Path from the row inputs to `in_ready` | within both row budgets, no exception | +4.7 ps at SS in sign-off; +4.3 ps at placement | sign-off: slack; placement report of the flow | met |
+| SLVT share | at most 28% | 23.99% of 96,906 cells; no register in SLVT | `make check-vt` | met |
+| Wire length between drivers | at most 150 um | no net over 150 um; longest 149.1 um (`net18738`) | `make check-wire-length` | met |
+| Clock pin slew at TT | at most 60 ps | 52.4 ps, at `u_bank3.read_data[463]`; no pin over the limit | sign-off: clocks | met |
+| Clock tree | SRAMs one buffer early | every SRAM clocked at least 37.2 ps before its registers at SS and 21.1 ps at FF | `make check-clock` | met |
+| Outline and utilization | about 6:1, 56% | die 765.666 x 129.600 um (99,230 um2), held from release 1.1 on; core 763.51 x 127.44 um (5.99:1); 56.0% at synthesis, 60.5% placed | `make check-floorplan` | met |
+| Die area (goal) | at most 99,500 um2 | 99,230 um2 | sign-off: goals | met |
+| Cells | about 80,000 placed | 68,510 synthesized; 96,906 standard cells without taps in the final layout (105,647 with taps, end caps and SRAMs) | `make cell-kinds` | 21% over the plan's first estimate, planned size corrected in the plan |
 | Equivalence of the last netlist | proved | `final.v` equal to `synth.v`, and `synth.v` to the RTL (exit 0 in both jobs) | `make equiv` | met |
 | Scan | chains shift | 32 chains shift 17,422 flops, lengths 78 to 603 | `make check-scan` | met |
 | Four-state start | no unknown outputs, `in_ready` known with an unknown idle header | no unknown control output after reset, no unknown output after its first transfer | `make check-four-state` | met |
-| Static IR drop | at most 3% per rail | 1.81% on `VDD`, 2.10% on `VSS` | sign-off: ir | met |
-| Power at TT, long workload | reported | 192.0 mW (SRAMs 133.1 mW, an estimate) | sign-off: power | reported |
+| Static IR drop | at most 3% per rail | 1.75% on `VDD`, 2.08% on `VSS` | sign-off: ir | met |
+| Power at TT, long workload | reported | 190.3 mW (SRAMs 133.1 mW, an estimate) | sign-off: power | reported |
 | Coverage | 90% of lines and branches | sign-off's coverage check passed; 99.07% of lines (641 of 647), 98.30% of branches (231 of 235) on the RTL of `2e6b13e` | sign-off: coverage | met |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 caught (2 set aside), 19 of 20 control (1 equivalent); the three survivors of release 1.0 | sign-off: mutants | met |
 | CI | about 30 minutes | 812 s from a clean clone of `c1e1220` with an empty HOME | `.ci/run` | met |
 
-`signoff/pending` is empty: the clock slew miss is not listed there, since it is fixed in the flow and the
-third attempt judges it. The block note (`doc/block_note.rst`) gives the Vt mix, wire length,
-throughput, latency, power, IR drop and cells of this layout, and the integration notes the ports, budgets,
-clocks and views.
+`signoff/pending` lists the setup and wire length misses of the repaired RTL's first layout. The block
+note (`doc/block_note.rst`) gives the Vt mix, wire length, throughput, latency, power, IR drop and cells of
+release 1.1's layout, and the integration notes the ports, budgets, clocks and views.
 
 ### What changed from release 1.0
 
@@ -80,21 +84,32 @@ clocks and views.
   "Release 1.1, second attempt").
 - CI runs the latency check beside the function checks.
 
+### What changed since release 1.1
+
+- **Configuration after `rst_n`.** A configuration request raised before the clear sweep ended is
+  acknowledged without effect and the configuration is asked for again, so `in_ready` opens, and drains
+  start, on the configuration that the pclk domain holds after the sweep (bench run `stale_config`).
+- **The outline is held at release 1.1's** die, core, macro row and pins, and the floorplan and abstract
+  checks fail when they differ.
+- **Flow:** loads off the `in_ready` path leave its port nets after setup repair, so hold repair can pad the
+  input stage's registers, and the chain select registers hang on their bank taps (run record "Layout of
+  the repaired RTL").
+
 ### RTL freeze
 
-The RTL is frozen again at commit `73dc268`, the last that changed `rtl/` or `design.json`. Release 1.0
-froze it at `d9c7eac`; its latency check failed, and `2e6b13e` (the refusal) and `73dc268` (the readiness
-pin's logic in a module of its own, for the port path's timing) changed the RTL for that reason. The plan
-document's section "RTL freeze" gives the outline that release 1.0's RTL gave.
+The RTL is frozen again at commit `5be74d3`, the last that changed `rtl/` or `design.json`, because bench run
+`stale_config` failed on release 1.1's RTL. Release 1.0 froze it at `d9c7eac` and release 1.1 at `73dc268`.
+The outline is held at release 1.1's: the floorplan sets the die, core and macro row as figures and places
+every pin from the pin table of release 1.1's abstract (plan, section "RTL freeze").
 
 ### Known weaknesses
 
 Found by reasoning, by probes or by the runs, and not yet answered:
 
-- The path from the row inputs to `in_ready` is the block's worst setup path, with +5.6 ps at SS in
-  sign-off's timing (+4.3 ps at placement in the router's), and its cells are kept from placement on, so
-  later repair cannot win more there.
-- The wire length limit is met with little room: the ten longest nets lie between 142.8 and 149.5 um. The
+- Setup margins are thin: +2.9 ps at SS on the accumulate chain and +4.7 ps on the path from the row inputs
+  to `in_ready`, whose cells are kept from placement on, so later repair cannot win more there. The first
+  layout of the repaired RTL missed setup on the same chains (run record "Layout of the repaired RTL").
+- The wire length limit is met with little room: the longest net is 149.1 um. The
   first release attempt left four clock nets over the limit, whose tree buffers stood in the south strip up
   to 140 um from their registers; nothing in the flow keeps a tree's buffers near their registers, and a
   repair of long clock nets in the tree stage unbalanced the tree and was taken out.
@@ -102,20 +117,17 @@ Found by reasoning, by probes or by the runs, and not yet answered:
   attempt's `final.def` that lie 0.25 nm inside the LEF's rule, which the router reads on its 1 nm grid,
   and 13 markers that the judgement on merged metal does not read. The router's own check finds none, on
   the release layout too.
-- 5,424 hold buffers pad scan inputs in the release layout, because the chains are stitched by location
+- 5,032 of the 9,248 hold buffers pad scan inputs in the release layout, because the chains are stitched by location
   before the clock tree exists. Stitching along the tree's leaves was not tried.
 - The router's timer derates the reference register's arrival differently from sign-off's at output
   ports; the flow restates `in_ready`'s budgets for it, and the other output ports keep the router's
   stricter reading. The views' sessions do not restate them, so their printed worst slack is `in_ready`'s
-  in the router's reading (-61.5 ps setup at SS, -27.5 ps hold at FF), not a miss in sign-off's.
+  in the router's reading (-64.6 ps setup at SS, -22.1 ps hold at FF), not a miss in sign-off's.
 - Sign-off's bench checks the token refusal only from the words taken at the output; the exact check is
   in the latency probe, which sign-off does not run. The probe reaches `u_bankN.op` beside the names that
   the RTL offers it.
 - The word refusal cannot fire at 8 lanes, because readiness is low in the cycle after an acceptance, so
   mutants of it are caught only at 16 lanes, which is what sign-off runs.
-- The output buffer returns its credit when a word moves to the output register, not when the port takes
-  it, so seven words can be read and not yet taken; the plan speaks of six entries covering the loop. The
-  bench found this and allows for it.
 - The ECO's move of a far port register is checked only by the equivalence proof and the clock check.
 - The wire length check measures a load that no wire of its net touches to the nearest point of the
   net's wires plus the gap, instead of failing it; opens are left to sign-off's LVS and the router's
@@ -194,7 +206,7 @@ Other targets:
 | `make eco` | the scripted ECO on the routed database: threshold voltage recovery, one round of repair, the repair on extracted wires |
 | `make build/upc/eco.v` | the netlist of the ECO's database, the same file as `final.v`, without the final views (as CI proves it) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run (about three hours, 10,983 s in the release run of release 1.0) and the project's own checks: Vt share, wire length, clock skew and insertion, scan shift, four-state, latency, equivalence, floorplan on the final layout (outside CI) |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run (about three hours; its routing check alone took 9,029 s in the release run of release 1.1) and the project's own checks: Vt share, wire length, clock skew and insertion, scan shift, four-state, latency, equivalence, floorplan on the final layout (outside CI) |
 | `make flow-ci` | the check of the ECO's routed database for unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router violations and slack |
 | `make signoff-early` | sign-off's early checks on the placed design |
 | `make checks` | the project's own checks (Vt, wire length, clock, scan, four-state, latency); `make check-latency LATENCY_LANES=8` runs the latency check at 8 lanes |
