@@ -57,7 +57,7 @@ another run.
 | Power at TT, long workload | reported | 190.3 mW (SRAMs 133.1 mW, an estimate) | sign-off: power | reported |
 | Coverage | 90% of lines and branches | sign-off's coverage check passed; 99.07% of lines (641 of 647), 98.30% of branches (231 of 235) on the RTL of `2e6b13e` | sign-off: coverage | met |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 caught (2 set aside), 19 of 20 control (1 equivalent); the three survivors of release 1.0 | sign-off: mutants | met |
-| CI | about 30 minutes | 812 s from a clean clone of `c1e1220` with an empty HOME | `.ci/run` | met |
+| CI | about 30 minutes | 1,592 s from a clean clone of `2d3a461` with an empty HOME (812 s at `c1e1220`) | `.ci/run` | met |
 
 `signoff/pending` lists the setup and wire length misses of the repaired RTL's first layout. The block
 note (`doc/block_note.rst`) gives the Vt mix, wire length, throughput, latency, power, IR drop and cells of
