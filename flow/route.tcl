@@ -47,7 +47,7 @@ hook_global_route_repair
 for {set round 1} {$round <= 5} {incr round} {
   if {[worst_slack -max] >= $nearly && [worst_slack -min] >= -5} break
   repair_design -max_wire_length $max_wire_um
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin 5 -skip_pin_swap
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 5
   set_case_analysis 0 [get_ports scan_en]
