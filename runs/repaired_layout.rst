@@ -64,6 +64,10 @@ Runs
      - +2.0 / +10.0 ps
      - -41.5 / +7.2 ps
      - -49.3 / +9.5 ps (-2.0 / +5.4 ps before the ECO)
+   * - Repair on global routes keeping the logic (``f3dd8c2``)
+     - +2.0 / +10.0 ps
+     - -30.9 / +3.1 ps
+     - +3.0 / +7.3 ps (+3.0 / +6.5 ps before the ECO)
 
 Setup is at SS and hold at FF, in the router's reading.
 
@@ -97,6 +101,16 @@ between -53 and -87 ps:
 On the worst path after the ECO, bank 2's select net runs through 23 buffers and inverters in series from
 its register to the chain gate, 525 ps at SS, which leaves the chain little room for the cuts.
 
+**Logic kept on global routes.** In that build the second round of repair on global routes had rebuilt 710
+cones of logic, and the new gates were the loads of 22 of the 25 nets that the ECO cut. With
+``-skip_pin_swap`` the repair keeps the logic as it stands. The first round then reached -30.9 ps (-85.5 ps
+before), detailed routing and its repair +3.0 ps, and the ECO cut 41 nets in its first round with 22 ps of
+slack or more and kept +3.0 ps. It still leaves 15 nets over 150 um: 12 signal nets that the second round's
+routes made long, and 3 clock nets. A level-2 buffer of bank 2's write gate tree stood in the south strip,
+100 um from its leaf buffers, because only buffers whose sinks already stood in a region joined it, and
+setup repair after the tree had moved ``u_apb.u_main.events[0]`` 175 um east of the leaf buffer that clocks
+it.
+
 Own checks on this build
 ------------------------
 
@@ -105,18 +119,22 @@ Own checks on this build
 
    * - Check
      - Result
-   * - ``make check-vt``
+   * - ``make check-vt``, build of ``6b55bdf``
      - PASS, SLVT 21.34% of 97,920 cells, no SLVT among the SRAM input registers
-   * - ``make check-wire-length``
+   * - ``make check-wire-length``, build of ``6b55bdf``
      - FAIL, 3 nets over 150 um, the longest a clock leaf net of the center tree at 199.6 um
-   * - Floorplan check on the placed design
+   * - ``make check-vt``, build of ``f3dd8c2``
+     - PASS, SLVT 19.65% of 97,950 cells
+   * - ``make check-wire-length``, build of ``f3dd8c2``
+     - FAIL, 15 nets over 150 um (3 clock nets), the longest ``u_bank2._1552_`` at 179.9 um
+   * - Floorplan check, final layout of ``f3dd8c2``
      - PASS, die 765.666 x 129.600 um and every pin on the table
 
-Sign-off was not run on this build, and the other own checks were not run on it.
+Sign-off was not run on these builds in the working folder, and the other own checks were not run on them.
 
 Open
 ----
 
-The layout is not closed, and the pending list names the setup miss and the wire length miss. The next
-steps that these runs point to are keeping the ECO from cutting a net whose path already misses setup, and
-shortening the select nets of the chains.
+The layout is not closed, and the pending list names the wire length miss. The next steps that these runs
+point to are more rounds of cuts in the ECO, tree buffers above the leaves in their registers' region, and
+registers that repair moved far from their leaf buffer.

@@ -368,3 +368,12 @@ cell area with taps and macros.
      - 0
      - 58,761 um2
      - Layout of the repaired RTL
+   * - The same with repair on global routes keeping the logic (working folder, ``f3dd8c2``)
+     - ECO and final
+     - +3.0 ps (+2.95 ps before the ECO, -30.9 ps on global routes)
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 58,704 um2
+     - Layout of the repaired RTL
