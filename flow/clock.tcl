@@ -269,20 +269,30 @@ proc sink_offset {inst} {
   set box [$inst getBBox]
   return [expr {(abs([$box xMin] / 2.0 + [$box xMax] / 2.0 - $x) + abs([$box yMin] / 2.0 + [$box yMax] / 2.0 - $y)) / $dbu}]
 }
+#
+# Repeat until no buffer joins, so that a buffer above the leaves joins too
+# once all its leaf buffers have. In a trial a level-2 buffer of bank 2's
+# write gate tree stood in the south strip, 100 um from its leaf buffers, and
+# its nets routed to 163 and 180 um.
 set band_leaves {}
 set band_worst 0.0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [$inst getRegion] ne "NULL"} continue
-  set region [sink_region $inst]
-  if {$region eq ""} continue
-  set band_worst [expr {max($band_worst, [sink_offset $inst])}]
-  $region addInst $inst
-  lassign [sink_middle $inst] x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
-  lappend band_leaves $inst
+set joined 1
+while {$joined} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst getRegion] ne "NULL"} continue
+    set region [sink_region $inst]
+    if {$region eq ""} continue
+    set band_worst [expr {max($band_worst, [sink_offset $inst])}]
+    $region addInst $inst
+    lassign [sink_middle $inst] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    lappend band_leaves $inst
+    incr joined
+  }
 }
-puts [format "clock: %d leaf buffers joined their registers' region, the farthest was %.1f um away" \
+puts [format "clock: %d tree buffers joined their registers' region, the farthest was %.1f um away" \
   [llength $band_leaves] $band_worst]
 
 # Hang the SRAMs

@@ -144,10 +144,20 @@ proc cut_nets {block cuts} {
   foreach cut $cuts {
     set index $cut_count
     set loads [lassign $cut net_name length x y]
+    set region ""
+    if {[string match region=* [lindex $loads end]]} {
+      set region [string range [lindex $loads end] 7 end]
+      set loads [lrange $loads 0 end-1]
+    }
     set net [$block findNet $net_name]
     set buffer [odb::dbInst_create $block $master wire_cut$index]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
+    # A cut over a region stands in it as a member, or legalization would
+    # push it out
+    if {$region ne ""} {
+      [$block findRegion $region] addInst $buffer
+    }
     set output [odb::dbNet_create $block wire_cut${index}_output]
     foreach load $loads {
       set split [string last / $load]
@@ -158,7 +168,7 @@ proc cut_nets {block cuts} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    puts "eco: wire_cut$index on $net_name ($length um) at [format {%.1f %.1f} $x $y], [llength $loads] loads moved, slack [driver_slack $net_name] ps"
+    puts "eco: wire_cut$index on $net_name ($length um) at [format {%.1f %.1f} $x $y][expr {$region ne "" ? " in $region" : ""}], [llength $loads] loads moved, slack [driver_slack $net_name] ps"
     incr cut_count
   }
 }
@@ -289,6 +299,69 @@ proc move_port_registers {block} {
   }
 }
 
+# Registers far from their clock buffer
+# Setup repair after the tree can move a register far from the leaf buffer
+# that clocks it: in the build of f3dd8c2 it took u_apb.u_main.events[0]
+# 165 um from its leaf, and the clock net routed to 177 um, which the cuts
+# leave alone. Such a register shares the clock net of the nearest register
+# behind the same clock gate or port, and a leaf buffer left without sinks
+# is taken out.
+proc rehang_far_registers {block} {
+  global reentry_nets
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(100.0 * $dbu)}]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match clkbuf_* [$buffer getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) <= $reach} continue
+    set source [clock_source $net]
+    set best ""
+    set best_distance 0
+    foreach other $registers {
+      if {$other eq $inst} continue
+      set other_net [[$other findITerm CLK] getNet]
+      if {$other_net eq $net || [clock_source $other_net] ne $source} continue
+      lassign [$other getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    set clock_net [[$best findITerm CLK] getNet]
+    lappend reentry_nets [$net getName] [$clock_net getName]
+    $clock disconnect
+    $clock connect $clock_net
+    set left [expr {[llength [$net getITerms]] - 1}]
+    puts [format "eco: %s clocked with %s, %.1f um away, instead of %s at %.1f um" [$inst getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}] [$buffer getName] \
+      [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]]
+    if {$left == 0} {
+      set input_net [[$buffer findITerm A] getNet]
+      lappend reentry_nets [$input_net getName]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      set net_name [$net getName]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set reentry_nets [lsearch -all -inline -not -exact $reentry_nets $net_name]
+    }
+  }
+}
+
 proc long_routed_nets {limit_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -317,6 +390,7 @@ proc eco_round {block round {repair 1} {cuts {}} {moves 0}} {
   cut_nets $block $cuts
   if {$moves} {
     move_port_registers $block
+    rehang_far_registers $block
   }
   # Slew and load keep a margin of 10% below their limits, which sign-off's
   # extraction reads a little higher than the router's.
@@ -382,13 +456,16 @@ proc eco_round {block round {repair 1} {cuts {}} {moves 0}} {
 # on extracted wires.
 eco_round $block 1 1 [find_cuts $results/route.def $results/eco_cuts1.txt] 1
 
-# A second round cuts the nets that the first round's routes made long
-write_def $results/eco_round1.def
-set cuts [find_cuts $results/eco_round1.def $results/eco_cuts2.txt]
-if {[llength $cuts]} {
-  eco_round $block 2 1 $cuts
+# Later rounds cut the nets that the previous round's routes made long. In
+# the build of f3dd8c2 the second round's routes left 12 signal nets over the
+# limit, so up to four rounds run.
+for {set round 2} {$round <= 4} {incr round} {
+  write_def $results/eco_round.def
+  set cuts [find_cuts $results/eco_round.def $results/eco_cuts$round.txt]
+  file delete $results/eco_round.def
+  if {![llength $cuts]} break
+  eco_round $block $round 1 $cuts
 }
-file delete $results/eco_round1.def
 extract_parasitics -for_timing -ext_model_file $rules
 restate_row_budgets
 for {set index 0} {$index < $cut_count} {incr index} {
