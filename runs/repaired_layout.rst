@@ -68,6 +68,10 @@ Runs
      - +2.0 / +10.0 ps
      - -30.9 / +3.1 ps
      - +3.0 / +7.3 ps (+3.0 / +6.5 ps before the ECO)
+   * - Tree buffers in regions, ECO rounds, far registers, cuts in regions (``6e0e9d9``)
+     - -9.0 / +10.0 ps
+     - -52.5 / +3.0 ps
+     - +3.8 / +8.9 ps (+3.8 / +5.4 ps before the ECO)
 
 Setup is at SS and hold at FF, in the router's reading.
 
@@ -111,8 +115,46 @@ routes made long, and 3 clock nets. A level-2 buffer of bank 2's write gate tree
 setup repair after the tree had moved ``u_apb.u_main.events[0]`` 175 um east of the leaf buffer that clocks
 it.
 
-Own checks on this build
-------------------------
+**Wire length.** The flow at ``6e0e9d9`` repeats the joining of regions until no tree buffer joins (482
+joined instead of 438), hangs ``u_apb.u_main.events[0]`` on the clock net of ``u_fwd.select_read[1]``, 26.7 um
+away, instead of its leaf buffer 167.3 um away, cuts long nets in up to four rounds, and lets a cut stand
+in a region as its member where the route runs only over macros and regions (two nets in bank 3). Its final
+layout has no net over 150 um (longest 150.0 um).
+
+Sign-off's timing
+-----------------
+
+``make signoff`` in a clean clone of ``04dfc2e`` (the flow of ``f3dd8c2``, ``build/`` linked to an empty
+folder, 8 threads) gave the working folder's figures again (+3.0 ps setup at SS and +7.3 ps hold at FF in
+the flow's own report, 97,950 cells, SLVT 19.65%, the same 15 long nets). Every own check but the wire length passed on it: latency (30,444 beats, all 9
+cycles), SLVT 19.65%, clock (SRAMs at least 36.4 ps ahead at SS and 17.5 ps at FF), scan (32 chains, 17,424
+flops), four-state, both equivalence proofs and the floorplan check. Sign-off's timing reports of that run
+read:
+
+.. list-table:: Worst slack in sign-off's timing reports
+   :header-rows: 1
+
+   * - Layout
+     - func setup SS / TT / FF
+     - func hold SS / TT / FF
+     - Worst path
+   * - Clean clone of ``04dfc2e``
+     - -2.4 / +41.4 / +61.4 ps
+     - +25.9 / +16.3 / +5.2 ps
+     - ``out_ready`` to ``u_drain.u_output_gate.u_cell/ENA``, then bank 5's ``select_drain`` to
+       ``u_drain.drain_word[90]`` at -2.2 ps
+   * - Working folder at ``6e0e9d9`` (``--only slack,electrical,clocks``)
+     - -9.1 / +41.9 / +61.8 ps
+     - +24.2 / +16.3 / +7.8 ps
+     - ``out_ready`` to ``u_drain.u_output_gate.u_cell/ENA``, then an accumulate chain at -0.3 ps
+
+In release 1.1's release run the ``out_ready`` path had +18.7 ps. The output gate is clocked about 220 ps
+ahead of the mean arrival that the input budget counts from, as the gate of a deep branch, and in the
+build of ``6e0e9d9`` its enable comes through a repeater that repair put 77.2 um away in the south strip
+beside bank 3 and back. The router reads the same paths about 6 to 13 ps better than sign-off.
+
+Own checks on the working builds
+--------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -129,12 +171,19 @@ Own checks on this build
      - FAIL, 15 nets over 150 um (3 clock nets), the longest ``u_bank2._1552_`` at 179.9 um
    * - Floorplan check, final layout of ``f3dd8c2``
      - PASS, die 765.666 x 129.600 um and every pin on the table
+   * - ``make check-wire-length``, build of ``6e0e9d9``
+     - PASS, no net over 150 um, longest 150.0 um
+   * - ``make check-vt``, build of ``6e0e9d9``
+     - PASS, SLVT 20.70% of 97,975 cells
+   * - Floorplan check, final layout of ``6e0e9d9``
+     - PASS
 
 Sign-off was not run on these builds in the working folder, and the other own checks were not run on them.
 
 Open
 ----
 
-The layout is not closed, and the pending list names the wire length miss. The next steps that these runs
-point to are more rounds of cuts in the ECO, tree buffers above the leaves in their registers' region, and
-registers that repair moved far from their leaf buffer.
+The layout is not closed. The pending list names the setup miss in sign-off's timing and the wire length
+miss of the release attempt. The next step that these runs point to is the ``out_ready`` path to the output
+gate: keeping its cells beside the gate, as the flow does for the path to ``in_ready``, and a setup margin in
+the flow that covers the 6 to 13 ps by which the router reads these paths better than sign-off.

@@ -377,3 +377,12 @@ cell area with taps and macros.
      - 0
      - 58,704 um2
      - Layout of the repaired RTL
+   * - Tree buffers in their regions, more ECO rounds, far registers on a near clock net, cuts in regions (working folder, ``6e0e9d9``)
+     - ECO and final
+     - +3.8 ps (-9.1 ps in sign-off's slack check)
+     - 0
+     - +8.9 ps
+     - 0
+     - 0
+     - not read
+     - Layout of the repaired RTL

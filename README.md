@@ -28,9 +28,11 @@ second attempt's record, which was then committed; no release run has been made 
 `in_ready`, and start a drain, on a configuration older than one already written. Commit `5be74d3` repairs
 the RTL, and the outline is now held at release 1.1's die and pins. The run passes on the repaired RTL at 16
 and 8 lanes and in the four-state simulator, with sign-off's lock, design, bench and coverage checks and the
-latency check (30,444 beats, all exactly 9 cycles). No layout of the repaired RTL has closed yet: the flow's
-build at commit `f3dd8c2` meets setup (+3.0 ps at SS) and hold (+7.3 ps at FF) in the router's reading, but
-leaves 15 nets over 150 um (run record "Layout of the repaired RTL"), which `signoff/pending` lists.
+latency check (30,444 beats, all exactly 9 cycles). No layout of the repaired RTL has closed yet (run record
+"Layout of the repaired RTL"). A release attempt, `make signoff` in a clean clone of `04dfc2e`, passed every
+own check but the wire length (15 nets over 150 um), and sign-off's timing read -2.4 ps of setup at SS on
+the path from `out_ready` to the output clock gate. The flow at `6e0e9d9` leaves no net over 150 um, but
+sign-off's slack check reads -9.1 ps on the same path. `signoff/pending` lists both misses.
 
 Every figure in the table comes from the release run of release 1.1, `make signoff` in a clean clone of
 commit `c1e1220` with `build/` linked to an empty folder (run record "Release 1.1"), unless the row names
@@ -59,7 +61,7 @@ another run.
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 caught (2 set aside), 19 of 20 control (1 equivalent); the three survivors of release 1.0 | sign-off: mutants | met |
 | CI | about 30 minutes | 1,592 s from a clean clone of `2d3a461` with an empty HOME (812 s at `c1e1220`) | `.ci/run` | met |
 
-`signoff/pending` lists the wire length miss of the repaired RTL's layout. The block
+`signoff/pending` lists the setup and wire length misses of the repaired RTL's layouts. The block
 note (`doc/block_note.rst`) gives the Vt mix, wire length, throughput, latency, power, IR drop and cells of
 release 1.1's layout, and the integration notes the ports, budgets, clocks and views.
 
