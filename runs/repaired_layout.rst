@@ -128,8 +128,22 @@ Sign-off's timing
 folder, 8 threads) gave the working folder's figures again (+3.0 ps setup at SS and +7.3 ps hold at FF in
 the flow's own report, 97,950 cells, SLVT 19.65%, the same 15 long nets). Every own check but the wire length passed on it: latency (30,444 beats, all 9
 cycles), SLVT 19.65%, clock (SRAMs at least 36.4 ps ahead at SS and 17.5 ps at FF), scan (32 chains, 17,424
-flops), four-state, both equivalence proofs and the floorplan check. Sign-off's timing reports of that run
-read:
+flops), four-state, both equivalence proofs and the floorplan check. Sign-off ended **SIGNOFF FAIL** (26
+passed; N/A frozen, antenna, rebuilt, levels, faults, record) on two checks:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 2409 s
+           fail setup/func/SS: -0.002351 ns (at least 0), out_ready to u_drain.u_output_gate.u_cell/ENA; 2 of 39420 endpoints miss, by 0.004565 ns in all
+   FAIL  clocks       14 of 16 items passed, 4133 s
+           fail slew/func/TT: 161.22 ps (at most 60), u_apb.u_main.events[0]$_SDFF_PP0_/CLK; 17 of 17449 pins over
+   SIGNOFF FAIL upc (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock pin slew miss is the register that repair had moved 167 um from its leaf buffer, and the tree
+under bank 2's write gate, which the flow of ``6e0e9d9`` mends: sign-off's clocks check passes on that
+build (16 of 16 items). The run's ``--record`` figures were written into the clone's ``runs/signoff.csv``
+and are not committed, since release 1.1's record stays the one that release runs compare with. The
+excerpt ``repaired_layout_signoff.txt`` holds the console lines. Sign-off's timing reports read:
 
 .. list-table:: Worst slack in sign-off's timing reports
    :header-rows: 1

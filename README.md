@@ -29,10 +29,11 @@ second attempt's record, which was then committed; no release run has been made 
 the RTL, and the outline is now held at release 1.1's die and pins. The run passes on the repaired RTL at 16
 and 8 lanes and in the four-state simulator, with sign-off's lock, design, bench and coverage checks and the
 latency check (30,444 beats, all exactly 9 cycles). No layout of the repaired RTL has closed yet (run record
-"Layout of the repaired RTL"). A release attempt, `make signoff` in a clean clone of `04dfc2e`, passed every
-own check but the wire length (15 nets over 150 um), and sign-off's timing read -2.4 ps of setup at SS on
-the path from `out_ready` to the output clock gate. The flow at `6e0e9d9` leaves no net over 150 um, but
-sign-off's slack check reads -9.1 ps on the same path. `signoff/pending` lists both misses.
+"Layout of the repaired RTL"). A release attempt, `make signoff` in a clean clone of `04dfc2e`, ended SIGNOFF FAIL
+on setup at SS (-2.4 ps on the path from `out_ready` to the output clock gate) and on clock pin slew at TT
+(161.2 ps at one register that repair had moved from its leaf buffer), and every own check but the wire
+length (15 nets over 150 um) passed. The flow at `6e0e9d9` leaves no net over 150 um and passes sign-off's
+clocks check, but sign-off's slack check reads -9.1 ps on the same `out_ready` path. `signoff/pending` lists both misses.
 
 Every figure in the table comes from the release run of release 1.1, `make signoff` in a clean clone of
 commit `c1e1220` with `build/` linked to an empty folder (run record "Release 1.1"), unless the row names
@@ -40,7 +41,7 @@ another run.
 
 | Target | Specification | Measured | Run and source | State |
 |---|---|---|---|---|
-| Accept-to-write latency | at most 10 cycles | every one of 30,379 beats of the ten bench runs of release 1.1 written exactly 9 cycles after acceptance (exactly 10 at 8 lanes, by `make check-latency LATENCY_LANES=8` on the same RTL); on the repaired RTL all 30,444 beats of the eleven runs, exactly 9 (working folder) | `make check-latency` | met |
+| Accept-to-write latency | at most 10 cycles | every one of 30,379 beats of the ten bench runs of release 1.1 written exactly 9 cycles after acceptance (exactly 10 at 8 lanes, by `make check-latency LATENCY_LANES=8` on the same RTL); on the repaired RTL all 30,444 beats of the eleven runs exactly 9, and all 30,412 at 8 lanes exactly 10 (working folder) | `make check-latency` | met |
 | Throughput, long workload | 1 beat per cycle | 1.0 on the long workload and with one expert per token | sign-off: bench | met |
 | Main clock at SS, with OCV | 847 ps | worst setup +2.9 ps at SS (+42.5 at TT, +62.5 at FF), on the accumulate chain from bank 7 to `u_fwd.read_word[202]` | sign-off: slack | met |
 | Hold, both modes, every corner | met | worst hold +9.6 ps at FF in func and in shift (a scan chain hop), +23.4 ps at SS, +15.9 ps at TT | sign-off: slack | met |
@@ -59,7 +60,7 @@ another run.
 | Power at TT, long workload | reported | 190.3 mW (SRAMs 133.1 mW, an estimate) | sign-off: power | reported |
 | Coverage | 90% of lines and branches | sign-off's coverage check passed; 99.07% of lines (641 of 647), 98.30% of branches (231 of 235) on the RTL of `2e6b13e` | sign-off: coverage | met |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 caught (2 set aside), 19 of 20 control (1 equivalent); the three survivors of release 1.0 | sign-off: mutants | met |
-| CI | about 30 minutes | 1,592 s from a clean clone of `2d3a461` with an empty HOME (812 s at `c1e1220`) | `.ci/run` | met |
+| CI | about 30 minutes | 421 s from a clean clone of `c5ab83d` with an empty HOME (1,592 s at `2d3a461` beside other runs, 812 s at `c1e1220`) | `.ci/run` | met |
 
 `signoff/pending` lists the setup and wire length misses of the repaired RTL's layouts. The block
 note (`doc/block_note.rst`) gives the Vt mix, wire length, throughput, latency, power, IR drop and cells of
