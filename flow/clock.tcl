@@ -317,6 +317,88 @@ dict for {bank flops} $chain_selects {
   }
 }
 
+# The output gate's enable beside its gate
+# pop, the drain's output register load, opens that register's clock gate
+# and also steers the drain's occupancy, credits and buffer head, whose
+# registers stand about 90 um west of the out_ready pin. Placement put the
+# logic from out_ready to pop beside those registers, and the tree builder
+# then moved the gate east to the root of its subtree beside the pin, so the
+# enable ran west and back. The gate is clocked about 220 ps ahead of its
+# registers, and out_ready arrives 380 ps after the mean clock arrival, which
+# leaves the enable about 150 ps at SS. In the build of 6e0e9d9 its path took
+# 154 ps over two 77 um hops, and sign-off read -9.1 ps there. Moving that
+# logic beside the gate gave the enable +59.7 ps in the router's reading but
+# left the western loads of pop +4.3 ps behind a repeater with 93 ps of slew.
+# So the gate's enable gets a copy of its own of every cell between the pin's
+# buffer and the enable, placed beside the gate, and the cells themselves
+# stay where placement put them for pop's western loads. The long wires into
+# the copy carry the drain's state, launched at the clock edge.
+set gate [$block findInst u_drain.u_output_gate.u_cell]
+if {$gate eq "NULL"} {
+  error "clock: no output clock gate u_drain.u_output_gate.u_cell"
+}
+set port_net [[$block findBTerm out_ready] getNet]
+set port_buffers [lmap iterm [$port_net getITerms] {[$iterm getInst] getName}]
+set from_pin [lmap cell [get_fanout -from [get_ports out_ready] -only_cells] {get_full_name $cell}]
+set enable_cone {}
+foreach cell [get_fanin -to [get_pins u_drain.u_output_gate.u_cell/ENA] -only_cells] {
+  set name [get_full_name $cell]
+  set inst [$block findInst $name]
+  if {$name ni $from_pin || $name in $port_buffers || $inst eq "NULL"} continue
+  if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+  lappend enable_cone $inst
+}
+if {![llength $enable_cone]} {
+  error "clock: no cell between out_ready's buffer and the output gate's enable"
+}
+# A copy of each cell with a net of its own at its output
+lassign [$gate getLocation] gate_x gate_y
+set copy_of {}
+set copy_net {}
+set index 0
+foreach inst $enable_cone {
+  set copy [odb::dbInst_create $block [$inst getMaster] output_gate_enable$index]
+  set output_net [odb::dbNet_create $block output_gate_enable${index}_output]
+  $copy setLocation $gate_x $gate_y
+  $copy setPlacementStatus PLACED
+  dict set copy_of [$inst getName] $copy
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set copy_net [[$iterm getNet] getName] $output_net
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $output_net
+    }
+  }
+  incr index
+}
+# Inputs from another cell of the cone take its copy's output, the others
+# the same net as the cell
+foreach inst $enable_cone {
+  set copy [dict get $copy_of [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[dict exists $copy_net [$net getName]]} {
+      set net [dict get $copy_net [$net getName]]
+    }
+    [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+}
+set enable [$gate findITerm ENA]
+set enable_net [$enable getNet]
+if {![dict exists $copy_net [$enable_net getName]]} {
+  error "clock: the output gate's enable is not driven from the cone of out_ready"
+}
+$enable disconnect
+$enable connect [dict get $copy_net [$enable_net getName]]
+set farthest 0.0
+foreach inst $enable_cone {
+  lassign [$inst getLocation] x y
+  set farthest [expr {max($farthest, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu))}]
+}
+puts [format "clock: the output gate's enable has copies of the %d cells from out_ready's buffer, which stand up to %.1f um from the gate" \
+  [llength $enable_cone] $farthest]
+
 # Legalize the tree
 detailed_placement
 set band_worst 0.0
