@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/upc_func.sdc
 source flow/row_budgets.tcl
 source $platform/setRC.tcl
+derate_routed_wires
 set rules $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 
@@ -24,7 +25,7 @@ puts [format "worst slack min %.2f at FF" [worst_slack -min -corner ff]]
 # routes stand. When a batch takes setup below the margin, the swapped cells
 # on the failing paths go back to SLVT and stay there.
 set vt_limit_percent 24.0
-set vt_setup_margin 5.0
+set vt_setup_margin $routed_setup_margin
 
 proc output_slack {inst} {
   set slack 1e30
@@ -396,7 +397,7 @@ proc eco_round {block round {repair 1} {cuts {}} {moves 0}} {
   # extraction reads a little higher than the router's.
   if {$repair} {
     repair_design -max_wire_length $max_wire_um -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin $::routed_setup_margin
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 5
     set_case_analysis 0 [get_ports scan_en]

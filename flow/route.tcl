@@ -74,6 +74,7 @@ detailed_route -output_drc $results/route_drc.rpt -verbose 1
 
 # Repair on extracted wires
 set rules $platform/rcx_patterns.rules
+derate_routed_wires
 hook_routed_repair $rules
 
 # Antennas

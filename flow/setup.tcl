@@ -50,6 +50,32 @@ set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 # records "Third pass" and "Bands across the macro row").
 set max_wire_um 100
 
+# Routed wires as sign-off reads them
+# Sign-off's extraction reads long wires, the clock trunk's above all,
+# slower than the router's. On the build of 6e0e9d9, of the 856 setup ends
+# that both read within 60 ps at SS, sign-off read the median 9 ps better,
+# but the read chains launched from the eastern banks up to 25 ps worse.
+# With the repair on routed wires aiming at 15 ps, the router read every
+# register end at +13.5 ps or more, and sign-off read -2.6 ps on bank 0's
+# drain chain, 28 ps worse: 21.6 ps later at the launching register, at the
+# end of the western clock spine, 13.9 ps slower on the chain's hops and 7.2
+# ps later at the capturing register in the center. A run aiming at 30 ps
+# got no further than +12.3 ps in the router's reading. On that build, every
+# wire's delay derated early and late by 1.20 over the constraints' derates
+# (0.95 early, 1.05 late) left the router's reading at most 9.2 ps better
+# than sign-off's at the 418 setup ends below 40 ps in sign-off's reading,
+# and worse than it at 99% of them. The repair on routed wires, and the
+# threshold voltage recovery after it, time with that derate and aim at 10
+# ps of setup at SS (run record "Layout of the repaired RTL"). The final
+# report and the flow's checks read the constraints as they stand.
+set routed_setup_margin 10.0
+set routed_net_derate 1.20
+proc derate_routed_wires {} {
+  set_timing_derate -late -net_delay [expr {1.05 * $::routed_net_derate}]
+  set_timing_derate -early -net_delay [expr {0.95 * $::routed_net_derate}]
+  puts "derate: wire delays at $::routed_net_derate times the constraints' derates for repair on routed wires"
+}
+
 # Tool settings
 # A stage calls these hooks where the layout tool has options of its own.
 # Without a hook file the stages run on plain commands.
