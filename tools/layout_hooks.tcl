@@ -19,6 +19,6 @@ proc hook_global_route_repair {} {
 # rounds, as in the earlier stages.
 proc hook_routed_repair {rules} {
   unset_case_analysis [get_ports scan_en]
-  repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $rules]
+  repair_routed_timing -setup_margin $::routed_setup_margin -hold_margin 5 -extract_args [list -ext_model_file $rules]
   set_case_analysis 0 [get_ports scan_en]
 }
