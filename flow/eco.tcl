@@ -380,7 +380,45 @@ proc long_routed_nets {limit_um} {
 # Fillers leave the rows first, and only new and resized cells move. The
 # wires of every net whose pins changed or moved are removed, and the router
 # connects them again around the wires that stand.
-proc eco_round {block round {repair 1} {cuts {}} {moves 0}} {
+# Clock pin slew
+# Sign-off allows 60 ps of slew at a clock pin at TT. In the working build of
+# 01fea46 the leaf buffers (BUFx6f) of bank 3's read band drove their 16
+# registers each at up to 61.8 ps at TT and 72.3 ps at SS in the router's
+# reading, and sign-off read 61.9 ps at TT on the same leaves of the build
+# before it. A tree buffer whose registers' clock pins read over 64 ps at SS,
+# about 55 ps at TT, takes a larger size from the tree's list (six leaves of
+# bank 3 on that build), and its round routes their nets again.
+set clock_slew_limit_ps 64.0
+set clock_sizes {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+proc upsize_slow_clock_buffers {block} {
+  global clock_sizes clock_slew_limit_ps
+  set resized 0
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf_* [$inst getName]] || ![dict exists $clock_sizes $master] || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+      set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $clock_slew_limit_ps} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $clock_sizes $master]]
+    puts [format "eco: %s (%s, %.1f ps at its clock pins) to %s" [$inst getName] $master $slew [dict get $clock_sizes $master]]
+    incr resized
+  }
+  puts [format "eco: %d tree buffers resized, the worst clock pin read %.1f ps at SS" $resized $worst]
+}
+
+proc eco_round {block round {repair 1} {cuts {}} {moves 0} {clock_sizes 0}} {
   global max_wire_um reentry_nets
   set before {}
   foreach inst [$block getInsts] {
@@ -392,6 +430,9 @@ proc eco_round {block round {repair 1} {cuts {}} {moves 0}} {
   if {$moves} {
     move_port_registers $block
     rehang_far_registers $block
+  }
+  if {$clock_sizes} {
+    upsize_slow_clock_buffers $block
   }
   # Slew and load keep a margin of 10% below their limits, which sign-off's
   # extraction reads a little higher than the router's.
@@ -473,6 +514,9 @@ for {set index 0} {$index < $cut_count} {incr index} {
   puts "eco: slack through wire_cut$index after the cuts [driver_slack wire_cut${index}_output] ps"
 }
 puts "eco: [llength [long_routed_nets $wire_limit_um]] routed nets over $wire_limit_um um of wire left"
+eco_round $block clock 0 {} 0 1
+extract_parasitics -for_timing -ext_model_file $rules
+restate_row_budgets
 hook_routed_repair $rules
 
 # The repair on extracted wires can leave a cell overlapping when it takes a
