@@ -6,8 +6,8 @@ Bench run ``stale_config`` failed on release 1.1's RTL: after a short ``rst_n`` 
 ended and carried the data of its launch, although newer writes were already held in the pclk domain.
 Commit ``5be74d3`` drops such a request and asks for the configuration again. The outline is held at
 release 1.1's from then on (die 765.666 x 129.600 um, macro row at y = 28.224 um, every pin from the pin
-table of release 1.1's abstract). This record covers the first layouts of that RTL. None of them is closed,
-and release 1.1 (commit ``c1e1220``) remains the signed-off layout.
+table of release 1.1's abstract). This record covers the layouts of that RTL up to the flow of release 1.2
+(commit ``7480398``), whose release run passed sign-off (run record "Release 1.2").
 
 The bench run
 -------------
@@ -72,8 +72,26 @@ Runs
      - -9.0 / +10.0 ps
      - -52.5 / +3.0 ps
      - +3.8 / +8.9 ps (+3.8 / +5.4 ps before the ECO)
+   * - Output gate's enable logic moved beside the gate, repair aiming at 15 ps
+     - +1.6 / +10.0 ps
+     - -42.8 / -2.5 ps
+     - +3.7 / +9.2 ps
+   * - A copy of that logic for the gate instead (``4941cb2``), repair aiming at 15 ps
+     - not recorded
+     - not recorded
+     - +4.0 / +7.5 ps, every register end +13.5 ps or more
+   * - The same, repair aiming at 30 ps
+     - not recorded
+     - not recorded
+     - +4.0 / +6.8 ps, every register end +12.3 ps or more
+   * - The same, repair aiming at 10 ps on wires derated by 1.20 (code of ``01fea46``)
+     - not recorded
+     - not recorded
+     - +3.9 / +7.7 ps, every register end +12.4 ps or more
 
-Setup is at SS and hold at FF, in the router's reading.
+Setup is at SS and hold at FF, in the router's reading. The worst setup end of the last four rows is
+``in_ready``, whose path is kept from placement on. "Not recorded" marks stages whose log was not read
+for this table.
 
 **Hold at the input stage.** In the first run hold repair could not reach ``u_in.port_word_token[3:0]``
 (-82 ps after the tree). Setup repair at placement had hung these registers straight on a port net of the
@@ -194,10 +212,79 @@ Own checks on the working builds
 
 Sign-off was not run on these builds in the working folder, and the other own checks were not run on them.
 
-Open
-----
+The output gate's enable
+------------------------
 
-The layout is not closed. The pending list names the setup miss in sign-off's timing and the wire length
-miss of the release attempt. The next step that these runs point to is the ``out_ready`` path to the output
-gate: keeping its cells beside the gate, as the flow does for the path to ``in_ready``, and a setup margin in
-the flow that covers the 6 to 13 ps by which the router reads these paths better than sign-off.
+The enable of ``u_drain.u_output_gate`` is ``pop``, which also steers the drain's occupancy, credits and
+buffer head. Placement put the logic from ``out_ready`` to ``pop`` beside those registers, about 80 um west
+of the pin, and the tree builder then moved the gate east to the root of its subtree beside the pin, so
+the enable ran there and back. The gate is clocked about 220 ps ahead of its registers and ``out_ready``
+arrives 380 ps after the mean clock arrival, which leaves the enable about 150 ps at SS.
+
+Moving the five cells between the pin's buffer and the enable beside the gate, after the tree, gave the
+enable +59.7 ps in the router's reading, but ``pop``'s western loads then ran behind a BUFx2 repeater with
+93 ps of slew: the router read ``u_drain.occupancy[2]`` at +4.3 ps, and sign-off's slack check
+(``--only slack,electrical,clocks``) read -3.1, -1.9 and -0.3 ps on three ends, the worst bank 2's drain
+chain to ``u_drain.drain_word[507]``. Since ``4941cb2`` the gate gets a copy of its own of those cells,
+placed beside it, and the cells stay where placement put them. On that build sign-off read +55.5 ps on the
+enable and +32.7 ps on ``u_drain.occupancy[2]``, and the proofs that ``final.v`` equals ``synth.v``, and
+``synth.v`` the RTL, passed.
+
+Sign-off's reading of routed wires
+----------------------------------
+
+The router's own timer, on its own extraction, reads long wires faster than sign-off. Reading the build
+of ``6e0e9d9`` with sign-off's parasitics in one session, and with the flow's in another, moved the
+clock arrival at the reference register of the port budgets by 18 ps and the enable's last wire from 10.5 to 15.6 ps, so the
+extraction, not the timer, makes the difference. Over the 856 setup ends that both read within 60 ps, sign-off
+read the median 9 ps better than the router, and the read chains launched from the eastern banks up to
+25 ps worse.
+
+On the build with the gate's copy, with the repair aiming at 15 ps, the router read every register end at
++13.5 ps or more, and sign-off read -2.6 ps on bank 0's drain chain to ``u_drain.drain_word[434]``, 28 ps
+worse: 21.6 ps later at the launching register at the end of the western clock spine, 13.9 ps slower on the
+chain's BUFx2 hops and 7.2 ps later at the capturing register in the center. The clocks check of the same
+run failed on clock pin slew at TT, 61.9 ps at ``u_bank3.read_data[169]`` (14 pins over 60 ps). A run aiming
+at 30 ps reached no more than +12.3 ps. Sign-off's figures against the router's on that build, at the 418
+setup ends below 40 ps in sign-off's reading, with the router's wire delays derated over the constraints'
+derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router's wire derate
+     - Router better than sign-off, at most
+     - Router worse at 99% of the ends, by at least
+     - Median
+   * - none (the constraints' 0.95 and 1.05)
+     - 32.2 ps
+     - not so (14.8 ps better at the 1st percentile)
+     - 9.0 ps worse
+   * - 1.20, late only
+     - 9.5 ps
+     - 6.6 ps
+     - 12.9 ps worse
+   * - 1.20, early and late
+     - 9.2 ps
+     - 6.0 ps
+     - 11.7 ps worse
+   * - 1.50 on clock wires only, early and late
+     - 6.6 ps
+     - 0.2 ps
+     - 12.2 ps worse
+
+The flow since ``01fea46`` derates every routed wire by 1.20, early and late, for the repair on extracted
+wires and the threshold voltage recovery, and aims at 10 ps of setup at SS there; the final report and the
+flow's checks read the constraints as they stand. On the build of ``01fea46``'s code, sign-off's slack check
+passed: setup +4.5 ps at SS (the ``in_ready`` path), every register end +14.3 ps or more (bank 0's drain
+chain to ``u_drain.drain_word[454]``), hold +7.8 ps at FF, +16.3 ps at TT; SLVT 18.56% of 98,404 cells,
+longest net 149.1 um. The router read that build's leaf buffers in bank 3's read band at up to 61.8 ps of
+clock pin slew at TT, so since ``7480398`` the ECO gives a larger size to each tree buffer whose registers'
+clock pins read over 64 ps at SS (about 55 ps at TT); on that build the rule resizes six BUFx6f leaves of
+bank 3 to BUFx12f. Sign-off's clocks check was not run to its end on these builds, and the clock-only
+derate was not taken into a layout.
+
+The calibration of the derate used one build and sign-off's reading of it; a later layout is judged only by
+its own sign-off run. The release run of ``7480398`` built the same layout as the working folder's build of
+that code and passed sign-off (run record "Release 1.2"); its clocks check read 59.3 ps of clock pin slew at
+TT, under the limit of 60.

@@ -386,3 +386,39 @@ cell area with taps and macros.
      - 0
      - not read
      - Layout of the repaired RTL
+   * - The output gate's enable logic moved beside the gate, repair aiming at 15 ps (working folder)
+     - ECO and final
+     - +3.7 ps (-3.1 ps in sign-off's slack check)
+     - 0
+     - +9.2 ps
+     - 0
+     - 0
+     - not read
+     - Layout of the repaired RTL
+   * - A copy of that logic for the gate (``4941cb2``), repair aiming at 15 ps (working folder)
+     - ECO and final
+     - +4.0 ps (-2.6 ps in sign-off's slack check)
+     - 0
+     - +7.5 ps
+     - 0
+     - 0
+     - not read
+     - Layout of the repaired RTL
+   * - The same, repair aiming at 10 ps on wires derated by 1.20 (code of ``01fea46``, working folder)
+     - ECO and final
+     - +3.9 ps (+4.5 ps in sign-off's slack check)
+     - 0
+     - +7.7 ps
+     - 0
+     - 0
+     - not read
+     - Layout of the repaired RTL
+   * - Release 1.2 (commit ``7480398``, clean clone; larger tree buffers where clock pins read over 64 ps)
+     - ECO and final
+     - +3.9 ps (+4.5 ps in sign-off)
+     - 0
+     - +7.7 ps (+7.7 ps in sign-off)
+     - 0
+     - 0
+     - 58,651 um2
+     - Release 1.2
