@@ -7,14 +7,14 @@ netlist, its parasitics and the SDC of each mode. These notes tell you how to pl
 power and time it in the tile. The ports and registers themselves are specified in the UPC engine interface
 document.
 
-The figures come from the release run of release 1.1 and its views, and each table names which of the two
+The figures come from the release run of release 1.2 and its views, and each table names which of the two
 it comes from:
 
 * "Sign-off, release run" is the whole sign-off run that ``make signoff`` made in a clean clone of commit
-  ``c1e1220`` (run record "Release 1.1", section "The run"). Timing, clock arrival, port register skew,
+  ``7480398`` (run record "Release 1.2", section "The run"). Timing, clock arrival, port register skew,
   clock pin slew, port budgets, hold at the ports, power and IR drop come from it.
 * "Views, release run" are the views that ``make views`` wrote from the same build's final layout (run
-  record "Release 1.1", section "Views"). Pins, layers, obstructions, supply straps, the timing model
+  record "Release 1.2", section "Views"). Pins, layers, obstructions, supply straps, the timing model
   sessions and the arcs to ``in_ready`` come from them, and the scan chains from the same build.
 
 ``make note-figures`` prints the figures that these notes take from a sign-off run and a set of views
@@ -110,19 +110,19 @@ budgets count from it.
    * - ``clk``
      - 847 ps, 10 ns in scan shift
      - ``BUFx4_ASAP7_75t_R``
-     - 579.2 ps
-     - 446.1 ps
-     - 371.1 ps
+     - 552.3 ps
+     - 430.1 ps
+     - 360.9 ps
    * - ``pclk``
      - 10 ns
      - ``BUFx4_ASAP7_75t_R``
-     - 130.6 ps
-     - 95.8 ps
-     - 77.0 ps
+     - 110.1 ps
+     - 79.7 ps
+     - 63.0 ps
 
 Drive each clock pin from a buffer no weaker than the one in the table. The registers behind the ports are
-clocked within 25.6 ps of the mean arrival of ``clk`` at SS and 29.4 ps at FF, and the worst clock pin slew
-at TT is 52.4 ps. The Liberty models carry the insertion delay of their own build's tree as clock tree path
+clocked within 39.2 ps of the mean arrival of ``clk`` at SS and 30.4 ps at FF (the bar is 42.35 ps), and
+the worst clock pin slew at TT is 59.3 ps (limit 60). The Liberty models carry the insertion delay of their own build's tree as clock tree path
 arcs on ``clk`` and ``pclk``, so a tool that balances against the models uses the figures of the views it
 reads.
 
@@ -193,19 +193,19 @@ input slew and a load of 5.76 fF (the table points nearest the budgets' driver a
    * - From
      - SS
      - FF
-   * - ``in_token`` (worst arc, ``in_token[1]``)
-     - 112.1 to 126.2 ps
-     - 66.1 to 75.4 ps
+   * - ``in_token`` (worst arc, ``in_token[2]``)
+     - 106.3 to 129.9 ps
+     - 63.3 to 77.5 ps
    * - ``in_chunk``
-     - 113.6 to 121.4 ps
-     - 66.9 to 71.8 ps
+     - 113.5 to 127.2 ps
+     - 67.2 to 76.0 ps
    * - ``in_valid``
-     - 71.1 to 79.3 ps
-     - 42.6 to 47.6 ps
+     - 65.6 to 73.8 ps
+     - 39.5 to 44.7 ps
 
 Each range runs over the rising and falling output, both slews and every input of the group. Sign-off
-timed the same path in the layout, between the two row budgets, at +4.7 ps at SS (run record "Release
-1.1", section "Slack").
+timed the same path in the layout, between the two row budgets, at +4.5 ps at SS (run record "Release
+1.2", section "Slack").
 
 Hold across the boundary
 ------------------------
@@ -222,29 +222,29 @@ block output to hold until that arrival.
      - Worst hold slack
      - Where
    * - From any input pin
-     - 9.6 ps
+     - 7.7 ps
      - At least the block's worst hold, a scan chain hop. The worst path reported from a pin starts at
-       ``apb_addr[3]``, at 11.9 ps
+       ``apb_wdata[0]``, at 11.6 ps
    * - To ``out_*``
-     - 41.7 ps
-     - ``out_data[23]``
+     - 47.7 ps
+     - ``out_data[88]``
    * - To ``in_ready``
-     - 22.8 ps
+     - 21.8 ps
      - ``in_ready``
    * - To ``apb_rdata``, ``apb_ready``, ``apb_slverr``
-     - 54.8 ps
-     - ``apb_rdata[5]``
+     - 53.0 ps
+     - ``apb_rdata[14]``
    * - To ``scan_out``
-     - 82.9 ps
+     - 65.2 ps
      - ``scan_out[0]``
 
 Sign-off reports only the worst path at each endpoint, so a path from an input pin to an endpoint whose
 worst path starts inside the block is known only to keep the block's worst hold. The slacks include the
 block's hold uncertainty of 8 ps. Leave this margin on the tile's side at FF, where it is smallest:
 
-* At an input, the data from a launching register of the tile may arrive at most 9.6 ps before the block's
+* At an input, the data from a launching register of the tile may arrive at most 7.7 ps before the block's
   mean clock arrival. The tile's minimum delay from that register's clock to the pin must therefore cover
-  how far its clock leads the block's mean arrival, less 9.6 ps.
+  how far its clock leads the block's mean arrival, less 7.7 ps.
 * At an output, a capturing register of the tile may be clocked after the block's mean arrival by at most
   the slack in the table less its own hold time.
 
@@ -379,9 +379,9 @@ from the south edge to the north edge, 1.6 um wide at a pitch of 21.6 um, the fi
 x = 4.28 um and the first ``VDD`` strap at x = 7.48 um (views, release run). Each rail also has six pin shapes
 on M8 at the west edge and six at the east edge. M8 and M9 carry only the grid.
 
-The block takes 190.3 mW at TT (0.7 V) on the long workload (``test=workload``, 8.80 us in functional mode),
-about 272 mA on each rail (sign-off, release run). Of this, 133.1 mW is the SRAMs, 32.1 mW combinational
-logic, 16.7 mW registers and 8.3 mW the clock trees. The SRAM figure rests only on what the macro's Liberty
+The block takes 188.3 mW at TT (0.7 V) on the long workload (``test=workload``, 8.85 us in functional mode),
+about 269 mA on each rail (sign-off, release run). Of this, 133.1 mW is the SRAMs, 30.9 mW combinational
+logic, 16.4 mW registers and 7.9 mW the clock trees. The SRAM figure rests only on what the macro's Liberty
 and the sign-off configuration (5 mW per macro) state, so power and IR drop are estimates. Glitch power is
 left out, because the activity comes from a simulation without cell delays.
 
@@ -392,11 +392,11 @@ left out, because the activity comes from a simulation without cell delays.
      - Worst drop inside the block
      - Left for the tile's grid within 3%
    * - ``VDD``
-     - 1.75% (12.3 mV)
-     - 1.25% (8.7 mV)
+     - 1.78% (12.4 mV)
+     - 1.22% (8.6 mV)
    * - ``VSS``
-     - 2.08% (14.5 mV)
-     - 0.92% (6.5 mV)
+     - 1.96% (13.7 mV)
+     - 1.04% (7.3 mV)
 
 The specification allows the block 3% per rail. Sign-off feeds each rail over its 108 M9 pin shapes at the
 full supply, so the drop of the tile's grid up to those pins adds to the figures above. If the block's
@@ -467,11 +467,12 @@ prints the figures of these notes from a whole sign-off run and that summary, an
      - Nothing of the block's own. They name the block's inner registers, so they serve only with its
        netlist
 
-In the views of the release run the timing model sessions printed worst slacks of -64.6 ps setup and
--36.5 ps hold at SS, and +23.6 ps setup and -22.1 ps hold at FF, on their own extraction. These sessions read
+In the views of the release run the timing model sessions printed worst slacks of -58.3 ps setup and
+-32.3 ps hold at SS, and +20.8 ps setup and -25.4 ps hold at FF, on their own extraction. These sessions read
 the model SDC as it stands, without the flow's restated ``in_ready`` budgets, so their worst figures are
-not sign-off's. The setup figure at SS and the hold figure at FF are ``in_ready``'s in the router's
-reading, which takes the early arrival of the reference register at the output end. The LEF check found 706 pins (704 signal pins and the two rails) of 765.666 by
+not sign-off's. In release 1.1's views the setup figure at SS and the hold figure at FF were ``in_ready``'s
+in the router's reading, which takes the early arrival of the reference register at the output end; the
+endpoints of this run's figures were not read. The LEF check found 706 pins (704 signal pins and the two rails) of 765.666 by
 129.600 um, 285 on the north edge, 269 on the south edge and 150 on the west edge, and M1 to M9 obstructed,
 of which it checks M1 to M7 over the whole block.
 

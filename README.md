@@ -3,13 +3,13 @@
 `upc` is the un-permute and combine engine of an accelerator tile. It takes the expert array's output
 rows in expert order, scales each row by its BF16 gate weight, adds it into its token's FP32 accumulator
 in one of sixteen SRAMs, and sends each finished tile of 128 tokens to the vector unit in token order,
-rounded to BF16. It is one flat hard macro on ASAP7, 765.666 by 129.600 um in the layouts of release 1.1, built for 847 ps
+rounded to BF16. It is one flat hard macro on ASAP7, 765.666 by 129.600 um since release 1.1, built for 847 ps
 at the SS corner, with an APB register block on its own 10 ns clock.
 
-![Final layout of release 1.1](doc/images/upc_routed.png)
+![Final layout of release 1.2](doc/images/upc_routed.png)
 
-The picture is the final layout of release 1.1 (run record "Release 1.1"; earlier: "Release 1.1, second
-attempt"), supply nets hidden, drawn by `make readme-image` from that run's final DEF: the sixteen SRAMs (light rectangles) stand
+The picture is the final layout of release 1.2 (run record "Release 1.2"), supply nets hidden, drawn by
+`make readme-image` from that run's final DEF: the sixteen SRAMs (light rectangles) stand
 in one row, 5.4 um north of the middle, as eight facing pairs under the signal wires on M5 to M7; each
 bank's registers fill the channel between its pair, with the read registers and accumulate gates in bands
 beside the read pins and the drain chain's gates in the south strip under the channel; the center column
@@ -18,53 +18,50 @@ and the output on the south.
 
 ## Status
 
-**Release 1.1 is commit `c1e1220`, and it is still the signed-off layout.** `make signoff` from a clean
-clone of it ended **SIGNOFF PASS** (28 checks) and every own check passed: latency 9 cycles for every beat,
-wire length (longest 149.1 um), SLVT 23.99%, clock, scan, four-state, both equivalence proofs, floorplan (run
-record "Release 1.1"). Sign-off's `--release` run on that layout failed its record check only, against the
-second attempt's record, which was then committed; no release run has been made against the present record.
+**Release 1.2 is commit `7480398`, and it is the signed-off layout.** `make signoff` from a clean clone of
+it, with `build/` linked to an empty folder, ended **SIGNOFF PASS** (28 checks, with `--record`) and every
+own check passed on the same layout: latency 9 cycles for every beat (10 at 8 lanes), wire length
+(longest 149.1 um), SLVT 18.57%, clock, scan, four-state, both equivalence proofs, floorplan (run record
+"Release 1.2"). Its views keep release 1.1's die and every pin where release 1.1 put it. Release 1.1
+(`c1e1220`) is the signed-off layout of the RTL before the repair below.
 
-**Open since release 1.1.** Bench run `stale_config` found that after a short `rst_n` the engine could open
+Release 1.2 carries the RTL repair for bench run `stale_config`: after a short `rst_n` the engine could open
 `in_ready`, and start a drain, on a configuration older than one already written. Commit `5be74d3` repairs
-the RTL, and the outline is now held at release 1.1's die and pins. The run passes on the repaired RTL at 16
-and 8 lanes and in the four-state simulator, with sign-off's lock, design, bench and coverage checks and the
-latency check (30,444 beats, all exactly 9 cycles). No layout of the repaired RTL has closed yet (run record
-"Layout of the repaired RTL"). A release attempt, `make signoff` in a clean clone of `04dfc2e`, ended SIGNOFF FAIL
-on setup at SS (-2.4 ps on the path from `out_ready` to the output clock gate) and on clock pin slew at TT
-(161.2 ps at one register that repair had moved from its leaf buffer), and every own check but the wire
-length (15 nets over 150 um) passed. The flow at `6e0e9d9` leaves no net over 150 um and passes sign-off's
-clocks check, but sign-off's slack check reads -9.1 ps on the same `out_ready` path. `signoff/pending` lists both misses.
+it and freezes the RTL again; the run fails on release 1.1's RTL and passes on the repaired one at 16 and
+8 lanes and in the four-state simulator. The layout is a new run from synthesis, so no ECO patch or metal
+change of an earlier layout is part of it. `signoff/pending` is empty. No `--release` run has been made
+against the record of release 1.2.
 
-Every figure in the table comes from the release run of release 1.1, `make signoff` in a clean clone of
-commit `c1e1220` with `build/` linked to an empty folder (run record "Release 1.1"), unless the row names
+Every figure in the table comes from the release run of release 1.2, `make signoff` in a clean clone of
+commit `7480398` with `build/` linked to an empty folder (run record "Release 1.2"), unless the row names
 another run.
 
 | Target | Specification | Measured | Run and source | State |
 |---|---|---|---|---|
-| Accept-to-write latency | at most 10 cycles | every one of 30,379 beats of the ten bench runs of release 1.1 written exactly 9 cycles after acceptance (exactly 10 at 8 lanes, by `make check-latency LATENCY_LANES=8` on the same RTL); on the repaired RTL all 30,444 beats of the eleven runs exactly 9, and all 30,412 at 8 lanes exactly 10 (working folder) | `make check-latency` | met |
+| Accept-to-write latency | at most 10 cycles | every one of 30,444 beats of the eleven bench runs written exactly 9 cycles after acceptance; all 30,412 at 8 lanes exactly 10 (`make check-latency LATENCY_LANES=8` in the same clone) | `make check-latency` | met |
 | Throughput, long workload | 1 beat per cycle | 1.0 on the long workload and with one expert per token | sign-off: bench | met |
-| Main clock at SS, with OCV | 847 ps | worst setup +2.9 ps at SS (+42.5 at TT, +62.5 at FF), on the accumulate chain from bank 7 to `u_fwd.read_word[202]` | sign-off: slack | met |
-| Hold, both modes, every corner | met | worst hold +9.6 ps at FF in func and in shift (a scan chain hop), +23.4 ps at SS, +15.9 ps at TT | sign-off: slack | met |
-| Path from the row inputs to `in_ready` | within both row budgets, no exception | +4.7 ps at SS in sign-off; +4.3 ps at placement | sign-off: slack; placement report of the flow | met |
-| SLVT share | at most 28% | 23.99% of 96,906 cells; no register in SLVT | `make check-vt` | met |
-| Wire length between drivers | at most 150 um | no net over 150 um; longest 149.1 um (`net18738`) | `make check-wire-length` | met |
-| Clock pin slew at TT | at most 60 ps | 52.4 ps, at `u_bank3.read_data[463]`; no pin over the limit | sign-off: clocks | met |
-| Clock tree | SRAMs one buffer early | every SRAM clocked at least 37.2 ps before its registers at SS and 21.1 ps at FF | `make check-clock` | met |
-| Outline and utilization | about 6:1, 56% | die 765.666 x 129.600 um (99,230 um2), held from release 1.1 on; core 763.51 x 127.44 um (5.99:1); 56.0% at synthesis, 60.5% placed | `make check-floorplan` | met |
+| Main clock at SS, with OCV | 847 ps | worst setup +4.5 ps at SS (the path from `in_token[2]` to `in_ready`), +15.7 ps at the worst register end (bank 0's drain chain); +42.0 ps at TT, +61.9 ps at FF | sign-off: slack | met |
+| Hold, both modes, every corner | met | worst hold +7.7 ps at FF in func and in shift (a scan chain hop), +26.8 ps at SS, +16.3 ps at TT | sign-off: slack | met |
+| Path from the row inputs to `in_ready` | within both row budgets, no exception | +4.5 ps at SS in sign-off | sign-off: slack | met |
+| SLVT share | at most 28% | 18.57% of 98,405 cells; no register in SLVT | `make check-vt` | met |
+| Wire length between drivers | at most 150 um | no net over 150 um; longest 149.1 um (`net35087`) | `make check-wire-length` | met |
+| Clock pin slew at TT | at most 60 ps | 59.3 ps, at `u_bank3.read_data[415]`; no pin over the limit | sign-off: clocks | met |
+| Clock tree | SRAMs one buffer early | every SRAM clocked at least 34.6 ps before its registers at SS and 18.1 ps at FF | `make check-clock` | met |
+| Outline and utilization | about 6:1, 56% | die 765.666 x 129.600 um (99,230 um2), held from release 1.1 on with every pin; core 763.51 x 127.44 um (5.99:1); 56.0% at synthesis | `make check-floorplan` | met |
 | Die area (goal) | at most 99,500 um2 | 99,230 um2 | sign-off: goals | met |
-| Cells | about 80,000 placed | 68,510 synthesized; 96,906 standard cells without taps in the final layout (105,647 with taps, end caps and SRAMs) | `make cell-kinds` | 21% over the plan's first estimate, planned size corrected in the plan |
+| Cells | about 80,000 placed | 68,059 synthesized; 98,405 standard cells without taps in the final layout (107,146 with taps, end caps and SRAMs) | `make cell-kinds` | 23% over the plan's first estimate, planned size corrected in the plan |
 | Equivalence of the last netlist | proved | `final.v` equal to `synth.v`, and `synth.v` to the RTL (exit 0 in both jobs) | `make equiv` | met |
-| Scan | chains shift | 32 chains shift 17,422 flops, lengths 78 to 603 | `make check-scan` | met |
+| Scan | chains shift | 32 chains shift 17,424 flops, lengths 78 to 603 | `make check-scan` | met |
 | Four-state start | no unknown outputs, `in_ready` known with an unknown idle header | no unknown control output after reset, no unknown output after its first transfer | `make check-four-state` | met |
-| Static IR drop | at most 3% per rail | 1.75% on `VDD`, 2.08% on `VSS` | sign-off: ir | met |
-| Power at TT, long workload | reported | 190.3 mW (SRAMs 133.1 mW, an estimate) | sign-off: power | reported |
+| Static IR drop | at most 3% per rail | 1.78% on `VDD`, 1.96% on `VSS` | sign-off: ir | met |
+| Power at TT, long workload | reported | 188.3 mW (SRAMs 133.1 mW, an estimate) | sign-off: power | reported |
 | Coverage | 90% of lines and branches | sign-off's coverage check passed; 99.07% of lines (641 of 647), 98.30% of branches (231 of 235) on the RTL of `2e6b13e` | sign-off: coverage | met |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 caught (2 set aside), 19 of 20 control (1 equivalent); the three survivors of release 1.0 | sign-off: mutants | met |
-| CI | about 30 minutes | 421 s from a clean clone of `c5ab83d` with an empty HOME (1,592 s at `2d3a461` beside other runs, 812 s at `c1e1220`) | `.ci/run` | met |
+| CI | about 30 minutes | 1,176 s from a clean clone of `7480398` with an empty HOME, beside the release run's sign-off (421 s at `c5ab83d`) | `.ci/run` | met |
 
-`signoff/pending` lists the setup and wire length misses of the repaired RTL's layouts. The block
-note (`doc/block_note.rst`) gives the Vt mix, wire length, throughput, latency, power, IR drop and cells of
-release 1.1's layout, and the integration notes the ports, budgets, clocks and views.
+The block note (`doc/block_note.rst`) gives the Vt mix, wire length, throughput, latency, power, IR drop
+and cells of release 1.2's layout, and the integration notes the ports, budgets, clocks and views, from the
+same run.
 
 ### What changed from release 1.0
 
@@ -87,7 +84,7 @@ release 1.1's layout, and the integration notes the ports, budgets, clocks and v
   "Release 1.1, second attempt").
 - CI runs the latency check beside the function checks.
 
-### What changed since release 1.1
+### What changed in release 1.2
 
 - **Configuration after `rst_n`.** A configuration request raised before the clear sweep ended is
   acknowledged without effect and the configuration is asked for again, so `in_ready` opens, and drains
@@ -95,8 +92,11 @@ release 1.1's layout, and the integration notes the ports, budgets, clocks and v
 - **The outline is held at release 1.1's** die, core, macro row and pins, and the floorplan and abstract
   checks fail when they differ.
 - **Flow:** loads off the `in_ready` path leave its port nets after setup repair, so hold repair can pad the
-  input stage's registers, and the chain select registers hang on their bank taps (run record "Layout of
-  the repaired RTL").
+  input stage's registers, and the chain select registers hang on their bank taps. The output clock gate's
+  enable gets a copy of its own of the logic from `out_ready`, beside the gate. The repair on routed wires
+  times with every wire derated by 1.20 over the constraints, calibrated against sign-off's reading of one
+  build, and aims at 10 ps of setup at SS. The ECO gives a larger size to tree buffers whose registers'
+  clock pins read over 64 ps at SS (run record "Layout of the repaired RTL").
 
 ### RTL freeze
 
@@ -109,13 +109,23 @@ every pin from the pin table of release 1.1's abstract (plan, section "RTL freez
 
 Found by reasoning, by probes or by the runs, and not yet answered:
 
-- Setup margins are thin: +2.9 ps at SS on the accumulate chain and +4.7 ps on the path from the row inputs
-  to `in_ready`, whose cells are kept from placement on, so later repair cannot win more there. The first
-  layout of the repaired RTL missed setup on the same chains (run record "Layout of the repaired RTL").
-- The wire length limit is met with little room: the longest net is 149.1 um. The
-  first release attempt left four clock nets over the limit, whose tree buffers stood in the south strip up
-  to 140 um from their registers; nothing in the flow keeps a tree's buffers near their registers, and a
-  repair of long clock nets in the tree stage unbalanced the tree and was taken out.
+- Setup margins are thin on the path from the row inputs to `in_ready`, whose cells are kept from
+  placement on, so later repair cannot win more there.
+- The router reads long wires, the clock trunk's above all, faster than sign-off, by up to 32 ps at a
+  setup end on one build. The flow's wire derate of 1.20 was calibrated on that build alone; on it the
+  router still read three ends up to 9.2 ps better than sign-off. A clock-only derate matched sign-off
+  better on that build (at most 6.6 ps better) and was not taken into a layout. The cause inside the two
+  extractions was not found (run record "Layout of the repaired RTL", section "Sign-off's reading of
+  routed wires").
+- The repair on routed wires stops short of a large aim: aiming at 15 or 30 ps on the constraints' wires,
+  it reached +13.5 and +12.3 ps at the register ends.
+- The wire length limit is met with little room: the longest net is 149.1 um, and the first release
+  attempt of the repaired RTL left 15 nets over it. Only tree buffers whose sinks all stand in one region
+  are kept beside them; the others can still be legalized far from their registers.
+- Clock margins are thin in release 1.2: clock pin slew at TT 59.3 ps (limit 60) on the leaves of bank 3's
+  read band, whose slew comes mostly from their wires (resizing the six worst leaves took the worst pin
+  from 61.8 to 59.0 ps in the router's reading), and port register skew of `clk` at SS 39.2 ps (bar 42.35) at
+  `u_drain.count_tile_out`. Hold at FF is +7.7 ps, 1.9 ps below release 1.1's.
 - OpenROAD's detailed route check of the written DEFs left 22 end-of-line keep-outs on the first
   attempt's `final.def` that lie 0.25 nm inside the LEF's rule, which the router reads on its 1 nm grid,
   and 13 markers that the judgement on merged metal does not read. The router's own check finds none, on
@@ -124,8 +134,8 @@ Found by reasoning, by probes or by the runs, and not yet answered:
   before the clock tree exists. Stitching along the tree's leaves was not tried.
 - The router's timer derates the reference register's arrival differently from sign-off's at output
   ports; the flow restates `in_ready`'s budgets for it, and the other output ports keep the router's
-  stricter reading. The views' sessions do not restate them, so their printed worst slack is `in_ready`'s
-  in the router's reading (-64.6 ps setup at SS, -22.1 ps hold at FF), not a miss in sign-off's.
+  stricter reading. The views' sessions do not restate them, so their printed worst slacks (-58.3 ps setup at SS,
+  -25.4 ps hold at FF in release 1.2's views) are the router's reading, not a miss in sign-off's.
 - Sign-off's bench checks the token refusal only from the words taken at the output; the exact check is
   in the latency probe, which sign-off does not run. The probe reaches `u_bankN.op` beside the names that
   the RTL offers it.
@@ -172,30 +182,30 @@ run). CI also leaves out the channel usage report of placement (`LAYOUT_REPORTS=
 placed database is written, and gives sign-off 4 cores beside the 8 of the layout. The layout is the same as
 in any other build.
 
-In a fresh clone of commit `c1e1220` with an empty HOME, `.ci/run` passed in 812 s (13.5 minutes) on 15
-cores, beside the two sign-off runs of the third attempt at release 1.1 on the same commit. Its flow check
-read the same slack as that run's final reports (+3.5 ps setup and +23.2 ps hold at SS, +190.0 ps and +9.9
-ps at FF). Each step's wall time, in seconds from
-the start of CI:
+In a fresh clone of commit `7480398` with an empty HOME, `.ci/run` passed in 1,176 s (19.6 minutes) on 15
+cores, beside the sign-off run of release 1.2 on the same commit. Its flow check read the same slack as that
+run's final reports (+3.9 ps setup and +25.9 ps hold at SS, +194.2 ps and +7.7 ps at FF). Each step's wall
+time, in seconds from the start of CI:
 
 | Step | Start | Wall time |
 |---|---|---|
-| latency check at 16 lanes (`latency`) | 0 | 12 |
-| synthesis (`synth`) | 0 | 47 |
-| floorplan | 47 | 7 |
-| proof of `synth.v` against the RTL (`equiv-synth`) | 47 | 34 |
-| placement | 54 | 92 |
-| floorplan and scan check (`check-floorplan`) | 146 | 11 |
-| clock tree | 146 | 87 |
-| sign-off's function checks (`function`) | 0 | 368 |
-| routing | 233 | 328 |
-| early sign-off (`signoff-early`) | 368 | 241 |
-| ECO | 561 | 129 |
-| ECO netlist | 690 | 1 |
-| routed design's check (`flow-ci`) | 690 | 14 |
-| proof of the ECO's netlist (`equiv-layout`) | 691 | 120 |
+| latency check at 16 lanes (`latency`) | 0 | 7 |
+| synthesis (`synth`) | 0 | 21 |
+| floorplan | 21 | 2 |
+| proof of `synth.v` against the RTL (`equiv-synth`) | 21 | 18 |
+| placement | 23 | 47 |
+| floorplan and scan check (`check-floorplan`) | 70 | 5 |
+| clock tree | 70 | 54 |
+| sign-off's function checks (`function`) | 0 | 275 |
+| routing | 124 | 182 |
+| early sign-off (`signoff-early`) | 275 | 165 |
+| ECO | 306 | 830 |
+| ECO netlist | 1136 | 1 |
+| routed design's check (`flow-ci`) | 1136 | 10 |
+| proof of the ECO's netlist (`equiv-layout`) | 1137 | 39 |
 
-Routing, the ECO and the last proof make the critical path. On a machine without the locked copy of the
+The ECO, whose repair on extracted wires aims at 10 ps of setup on derated wires, makes most of the
+critical path. On a machine without the locked copy of the
 specification's limits, sign-off's lock check is N/A.
 
 Other targets:
@@ -206,10 +216,10 @@ Other targets:
 | `make sim-four-state`, `make sim-lanes8` | the bench in the four-state simulator, and on a copy of the RTL at 8 lanes |
 | `make model` | the Murphi models of tiles and pipeline (outside CI) |
 | `make synth floorplan place cts route eco final gds` | the flow stages, each saved in `build/upc/` and redone only when an input's content changes; the final views come from the ECO (`FINAL_FROM=route` takes the routed database) |
-| `make eco` | the scripted ECO on the routed database: threshold voltage recovery, one round of repair, the repair on extracted wires |
+| `make eco` | the scripted ECO on the routed database: threshold voltage recovery, up to four rounds that cut long routed nets, larger tree buffers where clock pins read over 64 ps at SS, the repair on extracted wires on derated wires |
 | `make build/upc/eco.v` | the netlist of the ECO's database, the same file as `final.v`, without the final views (as CI proves it) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run (about three hours; its routing check alone took 9,029 s in the release run of release 1.1) and the project's own checks: Vt share, wire length, clock skew and insertion, scan shift, four-state, latency, equivalence, floorplan on the final layout (outside CI) |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run (about two hours; its routing check alone took 5,149 s in the release run of release 1.2) and the project's own checks: Vt share, wire length, clock skew and insertion, scan shift, four-state, latency, equivalence, floorplan on the final layout (outside CI) |
 | `make flow-ci` | the check of the ECO's routed database for unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router violations and slack |
 | `make signoff-early` | sign-off's early checks on the placed design |
 | `make checks` | the project's own checks (Vt, wire length, clock, scan, four-state, latency); `make check-latency LATENCY_LANES=8` runs the latency check at 8 lanes |
