@@ -113,9 +113,10 @@ protocol model (``make model``) or the layout run that covers the row, and says 
      - The pin has a gate and a copy of the refusal state of its own, the pins stand side by side in the
        middle of the column, and the internal accept takes a second copy.
      - The path's slack at SS with OCV: +4.3 ps at placement in the router's timing and +4.7 ps in
-       sign-off on the release run of release 1.1 (commit ``c1e1220``), five levels between the port
-       buffers (run records "Row input to in_ready" and "Release 1.1"). The Liberty models carry its 11
-       arcs, worst 126.2 ps at SS and 75.4 ps at FF (integration notes, section "Port budgets").
+       sign-off on the release run of release 1.1 (commit ``c1e1220``) and +4.5 ps on that of release 1.2
+       (commit ``7480398``), five levels between the port buffers (run records "Row input to in_ready",
+       "Release 1.1" and "Release 1.2"). The Liberty models of release 1.2 carry its 11 arcs, worst
+       129.9 ps at SS and 77.5 ps at FF (integration notes, section "Port budgets").
    * - DR-14
      - The second entry of the input register can no longer fill, because every accepted beat issues at
        the next edge.
