@@ -266,9 +266,9 @@ stage of their synchronizer.
    * - ``presetn``
      - ``pclk``
      - 4 ``pclk`` cycles
-     - The registers return to their reset values and the configuration is sent to the ``clk`` domain. An
-       access that starts right after the release completes with wait states for about three ``pclk``
-       cycles.
+     - The registers return to their reset values and the configuration is sent to the ``clk`` domain. A
+       register access that starts right after the release completes with wait states for about three
+       ``pclk`` cycles, and a counter read waits longer (interface specification, section "APB").
    * - ``rst_n``
      - ``clk``
      - 4 ``clk`` cycles

@@ -14,8 +14,11 @@ The engine has two clock domains. ``clk`` runs the data path at 847 ps. ``pclk``
 pin, which is synchronized inside the engine by three flops. Every flop inside has a synchronous reset, so
 the clock of a domain must run while its reset is asserted. Hold ``rst_n`` low for at least four ``clk``
 cycles and ``presetn`` for at least four ``pclk`` cycles. The crossings between the domains recover from a
-reset of either side while the ``clk`` period is at most three ``pclk`` periods and the ``pclk`` period is
-under 85 ``clk`` periods, which both modes meet.
+reset of either side while the ``clk`` period is under 2.66 ``pclk`` periods and the ``pclk`` period is
+under 85 ``clk`` periods, which both modes meet. With a ``clk`` period of 2.66 to 3 ``pclk`` periods, a
+``presetn`` that starts while a write of CONTROL or TOKEN_COUNT is being sent can leave the ``clk`` domain
+on the written configuration while the registers read their reset values, until the next write of either
+register, and a request sent soon after can be taken for acknowledged without effect.
 
 .. list-table:: Clock and reset ports
    :header-rows: 1
@@ -294,10 +297,33 @@ APB
 
 The APB port follows APB3 (``PREADY`` and ``PSLVERR``) on ``pclk``. ``apb_ready`` and ``apb_rdata`` come
 from flops. Every access completes in the first access cycle, except a counter read while READY is 1 and an
-access in the cycles after ``presetn`` ends. Counter reads go to the ``clk`` domain and take 5 to 14 wait
-states at the functional clocks and 17 to 19 at ``clk`` = 3 ``pclk``, and a read that starts right after
-``presetn`` ends takes up to 23 (59 at ``clk`` = 3 ``pclk``). ``apb_addr`` is a byte address, and bits 1 and 0 are
-ignored.
+access in the cycles after ``presetn`` ends. ``apb_addr`` is a byte address, and bits 1 and 0 are ignored.
+
+Counter reads go to the ``clk`` domain on the channel that carries the configuration, and the configuration
+goes first. A read therefore waits for a configuration transfer under way and for one written before the
+read, and then for its own round trip. A read that starts after ``presetn`` ends and before the defaults
+have arrived in the ``clk`` domain also waits for the reset to end, for the crossing to stay idle for seven
+``pclk`` cycles and for the defaults. For a read held through ``presetn``, count from the first ``pclk``
+edge after ``presetn`` ends. With P the ``pclk`` period and C the ``clk`` period, a read takes at most as
+many wait states as there are whole ``pclk`` cycles in the longer of 15P + 18C and 13P + 21C, or in 25P +
+17C for a read after ``presetn``. The bounds hold while the crossings recover from a reset, as section
+"Clocks and resets" gives, and the plan derives them in its section "Clocking".
+
+.. list-table:: Wait states of a counter read, at most
+   :header-rows: 1
+
+   * - Read
+     - Functional clocks
+     - ``clk`` = 3 ``pclk``
+     - ``pclk`` = 84 ``clk``
+   * - Any other counter read
+     - 16
+     - 76
+     - 15
+   * - Starting after ``presetn`` ends, before the defaults have arrived
+     - 26
+     - 76
+     - 25
 
 .. list-table:: APB ports
    :header-rows: 1
@@ -416,8 +442,10 @@ next drain that starts after it has arrived, and a drain that has started keeps 
 
 A counter read waits for the ``clk`` domain to answer. If READY, as synchronized into ``pclk``, is 0 when
 the read starts or falls while the read waits, the read completes with ``apb_slverr`` and reads zero. This
-covers a ``clk`` domain in reset, in its clear sweep, or still waiting for its configuration. Reads of
-CONTROL, TOKEN_COUNT and STATUS and all writes never wait on the ``clk`` domain.
+covers a ``clk`` domain in reset, in its clear sweep, or still waiting for its configuration. When
+``rst_n`` falls while a read waits, ``apb_ready`` rises within 4 ``pclk`` cycles plus 4 ``clk`` cycles of
+the fall, with the counter's value if its answer had already arrived. Reads of CONTROL, TOKEN_COUNT and
+STATUS and all writes never wait on the ``clk`` domain.
 
 Resets of one domain
 --------------------
@@ -451,7 +479,8 @@ Resets of one domain
 An access in the first cycle after a reset ends is served normally: a beat offered in the first cycle in
 which ``in_ready`` is high again is taken, and an APB access that starts in the first ``pclk`` cycle after
 ``presetn`` ends completes, with wait states while the synchronized reset ends (about three ``pclk``
-cycles). An access that the master holds through ``presetn`` is decoded again and served after the reset.
+cycles, and longer for a counter read, as section "APB" gives). An access that the master holds through
+``presetn`` is decoded again and served after the reset.
 
 Scan
 ----

@@ -296,6 +296,36 @@ transfers one cycle before its logic resets and never reads the first stage (DR-
 The clock domains meet only in ``upc_apb``. Every bit that crosses goes through a two-flop synchronizer,
 and multi-bit values cross only as data held still while their request is high.
 
+The ``pclk`` side sends the configuration and counter reads as requests on one four-phase channel,
+configuration first, and the ``clk`` side returns a read's value on a second one. With P the ``pclk``
+period and C the ``clk`` period, a level that crosses is seen at most 2P or 2C after it changes. The
+``clk`` side takes a request at most 2C after it is raised, acts on it one cycle later, and raises the
+acknowledge, and for a read the answer, at the next edge. The ``pclk`` side sees the acknowledge within 2P
+and drops the request one cycle later, the ``clk`` side drops the acknowledge within 3C, and the ``pclk``
+side sees that within 2P and raises the next request one cycle later. The ``clk`` side therefore takes the
+next request at most T = 6P + 7C after the one before. A read's answer closes its own handshake in the same
+time, so a request behind a read is also taken within T, and the read's ``apb_ready`` rises at most 4P +
+2C after the ``clk`` side took the read.
+
+Two cases give the longest counter reads. In the first, a configuration is sent, a second write completes at
+or after the edge that raised it, and the read's setup ends one cycle after that. The read waits 2C + 2T +
+2C + 4P - P = 15P + 18C. In the second, a read completes as early as 4P + 2C after it was taken, two writes
+follow, and the next read's setup ends as early as 9P + 2C after the first read was taken. The first
+configuration can wait T behind that read's answer, so the read waits 3T + 2C + 4P - (9P + 2C) = 13P + 21C.
+After ``presetn``, the logic reset ends at most 3P after the pin rises, and an answer raised before the
+reset can reach the ``pclk`` side up to 3C later. Its handshake closes within 4P + 3C, the channel waits
+seven idle cycles and raises the defaults one cycle later, the ``clk`` side takes them within 2C, and the
+read follows within T + 2C + 4P. A read set up as ``presetn`` ends therefore waits at most 3P + 3C + 12P +
+5C + 10P + 9C = 25P + 17C.
+
+The seven idle cycles cover an acknowledge to a request raised before ``presetn`` only while 3C is under
+8P. A request can be raised at the last edge before the reset applies. The ``clk`` side can sample it up to
+P later and acknowledge it 3C after that, and the ``pclk`` side sees the acknowledge 2P later, so at most
+3P + 3C after the request was raised. The reset ends at least 3P after that edge, because ``presetn`` is
+seen low at three edges or more, and the defaults are raised 8P after the reset ends, at least 11P after
+the request. An acknowledge seen later is taken for the defaults', so the ``clk`` period must stay under
+2.66 ``pclk`` periods.
+
 Scan and power
 --------------
 

@@ -130,8 +130,9 @@ Found by reasoning, by probes or by the runs, and not yet answered:
   attempt's `final.def` that lie 0.25 nm inside the LEF's rule, which the router reads on its 1 nm grid,
   and 13 markers that the judgement on merged metal does not read. The router's own check finds none, on
   the release layout too.
-- 5,032 of the 9,248 hold buffers pad scan inputs in the release layout, because the chains are stitched by location
-  before the clock tree exists. Stitching along the tree's leaves was not tried.
+- 5,295 of the 8,525 hold buffers pad scan inputs in the release layout of release 1.2 (run record "Release
+  1.2", section "Cells by kind"), because the chains are stitched by location before the clock tree exists.
+  Stitching along the tree's leaves was not tried.
 - The router's timer derates the reference register's arrival differently from sign-off's at output
   ports; the flow restates `in_ready`'s budgets for it, and the other output ports keep the router's
   stricter reading. The views' sessions do not restate them, so their printed worst slacks (-58.3 ps setup at SS,
@@ -147,6 +148,15 @@ Found by reasoning, by probes or by the runs, and not yet answered:
   checks.
 - The RTL's assertions hold from a zero start, which is how sign-off runs the RTL. From a random start
   they can fire in the cycles before the reset synchronizer has asserted the logic reset.
+- After `presetn`, the APB side waits seven idle `pclk` cycles before it sends the defaults. By the
+  handshake's timing (plan, section "Clocking") this covers an acknowledge raised before the reset only
+  while the `clk` period is under 2.66 `pclk` periods, so the interface specification allows no more. At
+  2.66 to 3 `pclk` periods, an acknowledge of a CONTROL or TOKEN_COUNT write cut off by `presetn` can be
+  taken for the defaults', and the `clk` domain keeps the written configuration while the registers read
+  their reset values. A simulation outside the bench showed this at `clk` = 30 ns with edges that coincide
+  with `pclk`'s, and not at 29.999 ns. By reasoning, a request sent soon after could be taken for
+  acknowledged as well, and a counter read could then wait without end; no simulation showed that. Waiting
+  nine idle cycles would cover three `pclk` periods. The RTL is frozen and was not changed.
 - The APB read tag never decides an outcome at the normal clock ratio, because the recovery wait after
   `presetn` alone already discards a stale response. No failing case exercises the tag.
 - Figures on paths through an SRAM rest on a typical-only model and are estimates.
