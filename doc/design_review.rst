@@ -53,7 +53,9 @@ protocol model (``make model``) or the layout run that covers the row, and says 
      - The configuration lives in ``pclk`` and is sent again whenever either domain leaves reset;
        ``in_ready`` stays low until it arrives after ``rst_n``; counters are cleared by ``rst_n`` only.
      - Bench runs ``reset_main`` and ``reset_apb`` with a non-default configuration, and an access in the
-       first cycle after each reset.
+       first cycle after each reset. Open: with a ``clk`` period of 2.66 to 3 ``pclk`` periods, a
+       ``presetn`` during a configuration transfer can still leave the copy out of step (plan, section
+       "Clocking"), which no bench run covers.
    * - DR-7
      - At eight lanes the write edge moves to 9, so a read and a write meet on one bank.
      - serious
