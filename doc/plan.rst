@@ -316,7 +316,9 @@ After ``presetn``, the logic reset ends at most 3P after the pin rises, and an a
 reset can reach the ``pclk`` side up to 3C later. Its handshake closes within 4P + 3C, the channel waits
 seven idle cycles and raises the defaults one cycle later, the ``clk`` side takes them within 2C, and the
 read follows within T + 2C + 4P. A read set up as ``presetn`` ends therefore waits at most 3P + 3C + 12P +
-5C + 10P + 9C = 25P + 17C.
+5C + 10P + 9C = 25P + 17C. When ``rst_n`` falls, READY falls within 4C, the ``pclk`` side sees that within
+2P and drops a waiting read at the next edge, or completes it one cycle later if its answer arrived in that
+cycle, so ``apb_ready`` rises within 4P + 4C of the fall.
 
 The seven idle cycles cover an acknowledge to a request raised before ``presetn`` only while 3C is under
 8P. A request can be raised at the last edge before the reset applies. The ``clk`` side can sample it up to
